@@ -111,6 +111,14 @@ set_output_delay {*}$outside -min 0 [get_ports axi_phase]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $other_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+if {$top_mode eq "flow"} {
+  # The flow's one SDC times shift paths at the functional clock. Paths from
+  # the scan ports carry data only in shift, where the period is ten times as
+  # long and sign-off times them, so here their setup check moves out ten
+  # edges and their hold check stays on the launching edge.
+  set_multicycle_path -setup -end 10 -from $scan_inputs
+  set_multicycle_path -hold -end 9 -from $scan_inputs
+}
 set_output_delay {*}$outside -max $other_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

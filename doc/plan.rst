@@ -758,15 +758,24 @@ from whose common mean the top's port budgets count. The tree builder's own
 balancing against the views' insertion delay delayed the partitions' pins
 instead (runs recorded in ``runs/``).
 
-The staging macros' clock pins join the leaf of the register that takes their
-read data, after the tree is built, rather than a tree of their own.
+The staging macros' clock pins are taken off before the tree is built. After
+it, each macro gets a BUFx12 of its own beside its clock pins, fed from the
+net that feeds the leaf buffer of the register that takes its read data, so
+it sits at that register's level of the tree. The two clock pins of a macro
+load 50 fF, which slowed a shared leaf to 375 ps of slew (run t13).
 
 ``axi_clk`` is a branch below the clock gate in the strip, with the AXI slave
 and its two reset synchronizers as its only sinks.
 
 Inside a partition the tree starts at the ``clk`` pin on the spine edge and
-reaches about 5,700 flops and the eight macros, in clusters of ten sinks
-within 15 um on LVT buffers up to x12.
+reaches about 5,700 flops in clusters of ten sinks within 15 um on LVT buffers
+up to x12. The eight banks are taken off the tree while it is built, because
+the tree builder gives macros a short tree of their own. Each then gets a
+BUFx12 beside its clock pin, fed from the net that feeds the nearest ungated
+leaf buffer. The four write-buffer branches behind their clock gates have two
+or three levels where the rest of the tree has six or seven, so buffers after
+each gate bring a branch's mean arrival within 15 ps of the ungated
+registers' mean.
 
 Main sizes and margins
 ======================
@@ -939,6 +948,15 @@ ports themselves reach only the first stages of the synchronizers, as
 asynchronous data with no hold check and a maximum delay of 500 ps (3 ns in
 ``shift``), so a reset takes effect at the second or third edge after the port
 falls wherever the first stages are placed.
+
+The flow reads one set of constraints at each level, with ``scan_en`` free so
+that shift paths also get hold repair, and so times shift paths at 1 GHz. At
+the top, paths from ``scan_en`` and ``scan_in`` carry data only in ``shift``,
+where the period is 10 ns, so the flow's constraints give them ten cycles for
+setup and keep their hold check on the launching edge. Without that, repair
+worked on ``scan_en`` to the partitions at -560 ps after the tree (run t14).
+Sign-off's ``func`` and ``shift`` constraints have no such exception, because
+``func`` holds ``scan_en`` at 0 and ``shift`` times these paths at 100 MHz.
 
 IR drop and power
 -----------------

@@ -50,9 +50,14 @@ repair_clock_nets
 detailed_placement
 
 # staging macros onto the register tree
-# Each macro's clock pins join the leaf net of the register that takes its
-# read data, so that the read path starts and ends on one leaf.
+# Each macro gets a BUFx12 of its own beside its clock pins, fed from the net
+# that feeds the leaf buffer of the register taking its read data. The macro
+# then sits at that register's level of the tree. Joined to the leaf net
+# itself, the two clock pins (25 fF each) slowed the leaf to 375 ps of slew
+# (run t13).
 set block [ord::get_db_block]
+set db [ord::get_db]
+set staging_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 set joined 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
@@ -69,13 +74,29 @@ foreach inst [$block getInsts] {
   if {$leaf eq ""} {
     utl::error FLW 934 "no register takes the read data of [$inst getName]"
   }
+  set feed $leaf
+  set leaf_driver [$leaf getFirstOutput]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  }
+
+  set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $staging_buffer clk_staging_$name]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set staging_net [odb::dbNet_create $block clk_staging_$name]
+  $staging_net setSigType CLOCK
+  [$buffer findITerm Y] connect $staging_net
   foreach pin {wclk rclk} {
-    [$inst findITerm $pin] connect $leaf
+    [$inst findITerm $pin] connect $staging_net
     incr joined
   }
-  utl::info FLW 932 "[$inst getName] clocked from [$leaf getName]"
+  utl::info FLW 932 "[$inst getName] clocked from [$feed getName] through [$buffer getName]"
 }
 utl::info FLW 933 "$joined staging macro clock pins joined to the register tree"
+global_connect
 
 # port budgets after the tree
 # write_sdc leaves out set_timing_derate, and the port budgets count from the

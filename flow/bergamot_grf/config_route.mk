@@ -16,10 +16,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose
 # ASAP7 has no antenna rules, and the flow's antenna step left the global
 # routes unreadable to the parasitics estimate (EST-0005, run t13).
 export SKIP_ANTENNA_REPAIR = 1
-# Timing repair on global-route parasitics took over an hour on the partition
-# from -308 ps (run p8). This pass routes without it, and leaves the misses
-# to a repair on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Routed without repair on global-route parasitics, the top missed setup by
+# 137 ps and hold by 39 ps, with 45 slew misses (run t13), so this stage
+# repairs again.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_setup.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_setup.tcl
 
