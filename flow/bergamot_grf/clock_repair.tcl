@@ -9,10 +9,11 @@ set db [ord::get_db]
 set clock_port [$block findBTerm clk]
 
 # Delay stages between the port and the top's own trees bring the top's
-# registers that much closer to the partitions' registers. Eight stages left a
-# partition's input 37 ps short of hold at the fast corner and 279 ps over
-# setup at the slow one.
-set delay_stages 10
+# registers that much closer to the partitions' registers. With ten stages the
+# top's registers (mean 756 ps at the slow corner) sat 166 ps behind the
+# partitions' (pin 189 to 223 ps, tree 369 ps), and the EU inputs into the
+# partitions missed setup by 81 ps after the tree (run t14).
+set delay_stages 3
 for {set stage 0} {$stage < $delay_stages} {incr stage} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$clock_port getNet] getName]] \
     -buffer_name clk_delay_$stage -net_name clk_delayed_$stage
