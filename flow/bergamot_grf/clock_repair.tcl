@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
     set feed [[[$leaf_driver getInst] findITerm A] getNet]
   }
 
-  set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+  set name [string map {\\ "" . _ / _ [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block $staging_buffer clk_staging_$name]
   set pin_box [[$inst findITerm rclk] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
