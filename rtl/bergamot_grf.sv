@@ -115,6 +115,9 @@ module bergamot_grf
   logic                              axi_core_reset_n;
   logic                              divider_axi_reset_n;
   logic                              clock_settled;
+  logic                              slave_settled;
+  logic                              settled_write_request;
+  logic                              settled_read_request;
   logic                              axi_reset_input_n;
   logic [3:0]                        partition_issue_ready;
   logic [3:0]                        partition_wb_ready;
@@ -168,7 +171,8 @@ module bergamot_grf
     .scan_en       (scan_en),
     .axi_phase     (axi_phase),
     .axi_clk       (axi_clk),
-    .clock_settled (clock_settled)
+    .clock_settled (clock_settled),
+    .slave_settled (slave_settled)
   );
 
   // slave reset, held on until axi_clk has run two edges
@@ -426,14 +430,18 @@ module bergamot_grf
     .read_value    (read_value)
   );
 
+  // requests from the slave count only once its reset has reached it
+  assign settled_write_request = write_request & slave_settled;
+  assign settled_read_request = read_request & slave_settled;
+
   grf_control_regs u_control_regs (
     .clk           (clk),
     .reset_n       (top_reset_n),
-    .write_request (write_request),
+    .write_request (settled_write_request),
     .write_mode    (write_mode),
     .write_value   (write_value),
     .write_done    (write_done),
-    .read_request  (read_request),
+    .read_request  (settled_read_request),
     .read_select   (read_select),
     .read_done     (read_done),
     .read_value    (read_value),

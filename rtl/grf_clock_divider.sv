@@ -5,7 +5,8 @@ module grf_clock_divider (
   input  logic scan_en,
   output logic axi_phase,
   output logic axi_clk,
-  output logic clock_settled
+  output logic clock_settled,
+  output logic slave_settled
 );
 
   logic       reset_n;
@@ -37,11 +38,15 @@ module grf_clock_divider (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       started_edges <= 2'd0;
-    end else if (axi_phase && !started_edges[1]) begin
+    end else if (axi_phase && started_edges != 2'd3) begin
       started_edges <= started_edges + 2'd1;
     end
   end
 
+  // The slave's flops keep their power-up state until the third axi_clk edge
+  // after a start, where the synchronized reset first reaches them, so its
+  // requests are not taken before then.
   assign clock_settled = started_edges[1];
+  assign slave_settled = started_edges == 2'd3;
 
 endmodule
