@@ -36,11 +36,13 @@ ci-partition: partition-place
 	$(SIGNOFF_RUN) signoff/grf_partition.toml --early $(PARTITION_WORK)/results/asap7/grf_partition/base/3_place.odb \
 	  --out $(BUILD)/signoff/early_grf_partition
 
+# CI's top floorplan stands on the placed partition's views
+ci-top: export PARTITION_VIEWS = $(abspath $(PARTITION_WORK))/results/asap7/grf_partition/base
 ci-top: partition-abstract
 	$(MAKE) --no-print-directory top-floorplan
 	$(MAKE) --no-print-directory check-floorplan-top
 	$(SIGNOFF_RUN) signoff/bergamot_grf.toml --early $(TOP_WORK)/results/asap7/bergamot_grf/base/2_floorplan.odb \
-	  --out $(BUILD)/signoff/early_bergamot_grf
+	  -D partition=base --out $(BUILD)/signoff/early_bergamot_grf
 
 # every level from a clean checkout to GDS, then sign-off at each level and
 # the project's own checks. Each step runs even when an earlier one misses,
@@ -54,7 +56,7 @@ signoff:
 	echo "every step passed"
 
 signoff-layout:
-	$(MAKE) --no-print-directory partition-views
+	$(MAKE) --no-print-directory partition-eco-views
 	$(MAKE) --no-print-directory top-final
 
 signoff-partition:

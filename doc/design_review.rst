@@ -351,3 +351,16 @@ column gives the state of the cover at the commit that last changed this table.
      - ``core_reset`` run (responses held across the reset, MODE write
        interrupted by it)
      - passing
+   * - 29
+     - Both resets are asserted at power-on, so the divider is stopped and the
+       AXI slave powers up with ``write_request`` high and a MODE write of
+       all ones in its registers. The MODE registers leave reset before the
+       slave's reset reaches it, take that request, hold every EU and switch
+       all four to large mode, a write that no master made.
+     - Serious
+     - The divider counts to the third ``axi_clk`` edge after it starts, where
+       the slave's reset first reaches its registers, and the MODE registers
+       take no request from the slave before it.
+     - sign-off ``gatesim`` from all ones at both levels; the RTL bench from
+       all ones (``+verilator+rand+reset+1``)
+     - passing on the RTL from all ones (all twelve runs, ``66fa2f5``)

@@ -533,7 +533,10 @@ after power-on they hold no known value. The input of the AXI reset
 synchronizer is therefore also held low by a ``clk`` register in the divider
 for the first two ``axi_clk`` edges after the clock starts. Both stages then
 hold a known reset after the second edge, and the slave is in reset at the
-third and fourth edges at least.
+third and fourth edges at least. Until the third edge the slave's outputs are
+its power-up state, so the MODE registers take no request from it before that
+edge, which the same divider register marks. Without this, a start from all
+ones gave a MODE write that nobody had made.
 
 A core reset alone
   Requests, writebacks and returns in flight are lost. Those accepted before the

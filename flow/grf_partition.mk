@@ -82,3 +82,28 @@ partition-pins:
 
 check-floorplan-partition:
 	$(PARTITION_ORFS) run RUN_SCRIPT=tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Repair on the routed database, with parasitics extracted from its wires,
+# then the final report and GDS of the repaired copy (variant eco).
+PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
+PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
+PARTITION_ECO_STAMP = $(PARTITION_ECO)/eco.$(shell cat flow/grf_partition/eco.tcl | sha1sum | cut -c1-16)
+
+.PHONY: partition-eco partition-eco-views
+$(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
+	rm -rf $(PARTITION_ECO)
+	mkdir -p $(PARTITION_ECO)
+	cp $(PARTITION_BASE)/6_1_fill.odb $(PARTITION_BASE)/6_1_fill.sdc $(PARTITION_ECO)/
+	$(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
+	$(PARTITION_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+partition-eco: partition-final
+	$(MAKE) --no-print-directory $(PARTITION_ECO_STAMP)
+
+# one corner a session, as for the base views
+partition-eco-views: partition-eco
+	$(PARTITION_VIEW_RUN) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_STAGE=final
+	$(PARTITION_VIEW_RUN) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_STAGE=final
+	$(PARTITION_VIEW_RUN) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_STAGE=final

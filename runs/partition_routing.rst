@@ -167,3 +167,56 @@ Not checked here: setup and hold after routing, and the clock arrival at port
 registers, which the project's own check gives as 120 ps of spread on the p8
 tree with placement parasitics (write-buffer data 62.5 ps early, operand
 registers 57.5 ps late, against a window of 30 ps).
+
+p9 and p10: the banks' clock and repair at global route
+-------------------------------------------------------
+
+Run p9 rebuilt the partition from synthesis at ``2d262ae`` with repair at
+global route turned back on, working the worst fifth of the failing endpoints.
+Placement took 13 minutes and the tree 2, with 3,690 hold buffers and +11 ps
+of setup. Global routing left 654 overflowing edges after ten rounds. Repair
+on its parasitics took setup from -528.4 ps to -163.8 ps, 516 endpoints still
+failing, all on the banks' write data. Hold repair then started at -232 ps on
+the same pins and had fixed little after 30 minutes, when the run was stopped::
+
+    0* | ... | -528.397 | -9815.7 | -121225.7 | 3186 | u_bank_array.g_bank\[6\].u_bank.u_macro/wd_in[27]
+    70 | ... | -214.341 | -69865.297 | u_bank_array.g_bank[5].u_bank.u_macro/wd_in[122]
+
+The tree builder had put the eight macros on a short tree of their own near the
+root. At the slow corner with placement parasitics they were clocked at 336 ps
+against a mean of 387 ps for the registers, and the write data, which starts
+at ``write_active`` in the write arbiter and reaches both channels, had to meet
+setup at the early clock and hold at the late one. The hold buffers were also
+mostly on scan inputs (1,339) and on the return buffer's inputs (982), a buffer
+or two each.
+
+Run p10 starts from p9's placement (``5efb412``). The banks' clock pins are
+taken off before the tree, and each bank then gets a BUFx12 beside its pin, fed
+from the net that feeds the nearest ungated leaf buffer. The write-buffer
+branches behind their clock gates get one delay stage each, which brings their
+mean arrival to 368 ps against 369 ps for the ungated registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - p9
+     - p10
+   * - Hold buffers after the tree
+     - 3,690
+     - 2,750
+   * - Overflow after ten rounds
+     - 654
+     - 566
+   * - Setup at global route before repair
+     - -528.4 ps
+     - -369.9 ps
+   * - Setup after repair
+     - -163.8 ps, 516 endpoints
+     - -2.6 ps, 11 endpoints (TNS -5.1 ps)
+   * - Hold repair at global route
+     - stopped after 30 minutes at -214 ps
+     - 935 buffers, hold met
+
+The global-route stage of p10 took 88 minutes at two threads, 12 of them for
+buffering long nets (859 buffers) and most of the rest for hold repair.

@@ -120,3 +120,65 @@ miss above stands in ``signoff/pending``. The repair that this pass left out
 (on global-route parasitics, or on the routed database by ECO) and a tree
 rebuilt on the routed partition's views come next.
 
+
+t14 to t16: repair at global route and the delay stages
+-------------------------------------------------------
+
+These runs place the top on the views of the placed partition p9 and build its
+tree on views written after a partition's tree, one corner a session, first
+p9's (t14) and then p10's (t15, t16). Repair at global route is on.
+
+With the flow's one set of constraints, ``scan_en`` and the scan inputs were
+timed at 1 GHz into every partition and every scan flop, and the tree's repair
+in t14 chased them::
+
+    final | ... | -462.762 | -46406.6 | -65170.5 | 1077 | u_partition3/scan_en
+
+Those paths carry data only in ``shift``, at 100 MHz, where sign-off times
+them, so the flow's constraints now give paths from the scan ports ten cycles
+for setup, with hold on the launching edge (``-end`` on both, since the AXI
+slave's flops are on ``axi_clk``; without it the hold check moved nine
+``clk`` cycles and showed -7.7 ns).
+
+On p10's views, with ten delay stages at the clock port (t15), the EU inputs
+missed setup into the partitions, -84.7 ps after the tree and -141.7 ps after
+repair at global route. The top's registers averaged 756 ps at the slow corner
+while the partitions' pins were clocked at 211 to 224 ps, with 369 ps of tree
+behind them::
+
+    766.35   u_send_return.u_staging_fifo.entry_index[39][7]$_DFFE_PP_/CLK (port budgets count from here)
+    500.00   input external delay
+    1188.93  u_partition3/clk (next edge)
+     47.38   library setup time
+    -80.66   slack (VIOLATED)
+
+Run t16 has three stages. The top's registers then average 622 ps (359 to
+689 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stages
+     - Setup after the tree
+     - Hold buffers (tree)
+     - Setup at global route
+     - Hold buffers (global route)
+   * - t15
+     - 10
+     - -84.7 ps
+     - 4,417
+     - -141.7 ps, EU3 issue inputs
+     - 1,801
+   * - t16
+     - 3
+     - -46.4 ps, ``scan_out[7]`` alone
+     - 3,669
+     - -12.5 ps, 36 endpoints (TNS -0.125 ns)
+     - 691
+
+Run t16's global routes overflow on 827 edges after ten rounds, at most one a
+edge, and the router cleared every violation in 22 minutes at four threads.
+Each staging macro now has a BUFx12 of its own on the register tree. The flow's
+final report gives 17,434 standard cells of the top's own besides taps and fill,
+9,231 of them repair buffers.

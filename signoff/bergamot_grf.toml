@@ -2,6 +2,11 @@ include = ["signoff/bergamot_grf.limits.toml", "signoff/bergamot_grf_sources.tom
 design = "designs/bergamot_grf.json"
 patience = 4
 
+# the partition's views: eco after its repair on the routed database, base in
+# CI, where the partition is only placed
+[vars]
+partition = "eco"
+
 [files]
 synth = "build/bergamot_grf/results/asap7/bergamot_grf/base/1_2_yosys.v"
 odb = "build/bergamot_grf/results/asap7/bergamot_grf/base/6_final.odb"
@@ -25,9 +30,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "grf_partition"
-lef = "build/grf_partition/results/asap7/grf_partition/base/grf_partition.lef"
-gds = "build/grf_partition/results/asap7/grf_partition/base/6_final.gds"
-lib = { slow = "build/grf_partition/results/asap7/grf_partition/base/grf_partition_slow.lib", typical = "build/grf_partition/results/asap7/grf_partition/base/grf_partition_typical.lib", fast = "build/grf_partition/results/asap7/grf_partition/base/grf_partition_fast.lib" }
+lef = "build/grf_partition/results/asap7/grf_partition/$partition/grf_partition.lef"
+gds = "build/grf_partition/results/asap7/grf_partition/$partition/6_final.gds"
+lib = { slow = "build/grf_partition/results/asap7/grf_partition/$partition/grf_partition_slow.lib", typical = "build/grf_partition/results/asap7/grf_partition/$partition/grf_partition_typical.lib", fast = "build/grf_partition/results/asap7/grf_partition/$partition/grf_partition_fast.lib" }
 report = "build/signoff/grf_partition/report.json"
 
 [[crossing]]

@@ -3,8 +3,8 @@ design = "designs/grf_partition.json"
 
 [files]
 synth = "build/grf_partition/results/asap7/grf_partition/base/1_2_yosys.v"
-odb = "build/grf_partition/results/asap7/grf_partition/base/6_final.odb"
-gds = "build/grf_partition/results/asap7/grf_partition/base/6_final.gds"
+odb = "build/grf_partition/results/asap7/grf_partition/eco/6_final.odb"
+gds = "build/grf_partition/results/asap7/grf_partition/eco/6_final.gds"
 
 [[mode]]
 name = "func"

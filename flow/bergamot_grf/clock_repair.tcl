@@ -82,7 +82,8 @@ foreach inst [$block getInsts] {
   }
 
   set name [string map {\\ "" . _ / _ [ _ ] _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $staging_buffer clk_staging_$name]
+  # a buffer named like its net loses its driver pin in a parasitics file
+  set buffer [odb::dbInst_create $block $staging_buffer clk_staging_buffer_$name]
   set pin_box [[$inst findITerm rclk] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED

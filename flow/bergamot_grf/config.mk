@@ -14,7 +14,7 @@ export TOP_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # hardened partition, from the partition's own flow
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/grf_partition/results/asap7/grf_partition/base
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/grf_partition/results/asap7/grf_partition/eco
 export PARTITION_LEF ?= $(PARTITION_VIEWS)/grf_partition.lef
 export PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/grf_partition_slow.lib
 export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/grf_partition_fast.lib
