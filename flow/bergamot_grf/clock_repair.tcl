@@ -108,6 +108,70 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# axi_clk branch
+# The divider's clock gate hangs near the root, so the AXI slave was clocked
+# about 250 ps ahead of the registers on clk that take its requests, and hold
+# repair at the fast corner stopped at -144 ps (run t17). Buffers after the
+# gate bring the branch's mean arrival to within 15 ps of the clk registers'.
+proc clock_arrival {pins} {
+  # the timer searches arrivals only when a slack is asked for
+  sta::worst_slack -max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      set total [expr {$total + [$path arrival]}]
+      incr count
+    }
+  }
+  return [expr {$count ? 1e12 * $total / $count : 0.0}]
+}
+proc branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[branch_registers [$output getNet]]
+    } else {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set divider_gate [$block findInst u_clock_divider.u_clock_gate.u_icg]
+set axi_registers {}
+foreach name [branch_registers [[$divider_gate findITerm GCLK] getNet]] {
+  dict set axi_registers $name 1
+}
+set axi_pins {}
+set clk_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[dict exists $axi_registers [$inst getName]]} {
+    lappend axi_pins $pin
+  } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend clk_pins $pin
+  }
+}
+set target [clock_arrival $clk_pins]
+set arrival [clock_arrival $axi_pins]
+set stage 0
+while {$target - $arrival > 15 && $stage < 16} {
+  insert_buffer -net [get_nets [[[$divider_gate findITerm GCLK] getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name axi_clk_delay_$stage -net_name axi_clk_delayed_$stage
+  estimate_parasitics -placement
+  set arrival [clock_arrival $axi_pins]
+  incr stage
+}
+utl::info FLW 937 "axi_clk: [llength $axi_pins] registers, $stage delay stages, mean arrival [format %.1f $arrival] ps against [format %.1f $target] ps on clk"
+
 repair_timing_helper -setup
 # Each of the staging macros' 264 inputs needs 50 ps of hold, and every EU
 # input meets a partition's hold time, which is more than the stock limit of
