@@ -87,9 +87,10 @@ positions.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels, for the frozen design and for
-the design after the kit update, under ``build/handoff/``. Each level gets the
-views below.
+``make handoff`` copies the views of both levels of the frozen design, from the
+repaired partition and the routed top, into ``build/handoff/``, with the pin
+order files of each edge. The top's own LEF and Liberty are not written yet,
+and the views after the kit update come with its ECO.
 
 .. list-table::
    :header-rows: 1

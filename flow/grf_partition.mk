@@ -83,8 +83,8 @@ partition-pins:
 check-floorplan-partition:
 	$(PARTITION_ORFS) run RUN_SCRIPT=tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Repair on the routed database, with parasitics extracted from its wires,
-# then the final report and GDS of the repaired copy (variant eco).
+# A scripted stage on the routed database, then the final report and GDS of
+# the changed copy (variant eco).
 PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
 PARTITION_ECO_STAMP = $(PARTITION_ECO)/eco.$(shell cat flow/grf_partition/eco.tcl | sha1sum | cut -c1-16)

@@ -220,3 +220,49 @@ mean arrival to 368 ps against 369 ps for the ungated registers.
 
 The global-route stage of p10 took 88 minutes at two threads, 12 of them for
 buffering long nets (859 buffers) and most of the rest for hold repair.
+
+p10: detailed routing and the repair stage
+------------------------------------------
+
+Run p10's router took the violations from 28,753 after its first pass to 0
+after its seventh, in 22 minutes at 11 threads, most of the first pass's on M2
+(8,394 end-of-line keep-outs). The finished partition has 39,941 standard
+cells, 11,120 of them repair buffers, and fills 55.0% of the core with them.
+
+Its whole sign-off run (``signoff run``, at ``a36ddf4``'s configuration with
+the base database) missed setup by 43.6 ps on the banks' write data, from
+``write_active`` in the write arbiter, and hold by 4.1 ps on six writeback
+inputs at the fast corner. It had 526 slew misses at the slow corner, and the
+register arrivals at the operand registers were 64.6 ps off the mean (50
+allowed). The eight bank clock buffers were named like their nets, so the
+parasitics file gave those nets no driver and every netlist reader stopped::
+
+    FAIL  parasitics   SS: 8 of 42432 loaded nets have no or partial parasitics ... clk_bank_u_bank_array_g_bank_0__u_bank_u_macro
+    error equiv        run : yosys exited with 1: ... Cannot add cell `\clk_bank_u_bank_array_g_bank_0__u_bank_u_macro'
+                       because a signal with the same name was already created
+
+The same run's gate-level bench, started from all ones, found the MODE fault
+of the design review's row 29, which the RTL bench then showed too.
+
+A repair stage on the routed database was then tried. It renamed the eight
+buffers, extracted parasitics and repaired on them: 41 buffers for 102 slew
+misses, 103 cells resized for setup and 197 hold buffers, with 1,753 nets
+changed. Routing again only the changed nets failed, since the router routes
+every net that has a global route and met the old wires (1.3 million
+violations 30% into its first pass). Taking every signal wire off and routing
+the whole partition again from new global routes (619 overflowing edges) went
+from 26,814 violations to 0 in nine passes, 25 minutes at 10 threads, but the
+new routes detoured elsewhere, and sign-off found the result much worse::
+
+    fail setup/func/SS: -0.6958 ns ... u_write_arbiter.return_active[0]$_SDFF_PN0_/QN to
+         u_bank_array.g_bank[0].u_bank.u_macro/wd_in[69]; 178 of 13554 endpoints miss
+    fail slew/func/SS: 518 pins over; worst place10461/A 2.132 ns (at most 0.32)
+    fail capacitance/func/SS: 16 pins over; worst wire18674/Y 58.55 fF (at most 23.04)
+
+The repair had been computed on the old wires, and buffers that
+``repair_design`` added without parasitics for their new nets (``EST-0027``,
+wire load models) drove the new routes. That sign-off run was stopped.
+The stage (``make partition-eco``) now only renames the buffers, and its copy
+of the routed partition (variant ``eco``) is the one that sign-off, the views
+and the top use. A repair on the routed partition needs the changed nets
+routed in place, which this pass did not reach.

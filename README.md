@@ -84,12 +84,14 @@ Verilator 5, Icarus Verilog 13 and, for `make model` only, rumur (Debian package
 | Command | Does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement with its floorplan check, the top's floorplan on the placed partition's views with its floorplan check, and the early constraint checks at both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the partition and then the top, and the project's own checks below; it takes hours and fails at the end if any step missed |
+| `make signoff` | Both levels from a clean checkout to GDS (the partition through its repair stage), `signoff run` on the partition and then the top, and the project's own checks below; it takes hours and fails at the end if any step missed |
 | `make bench` | The twelve bench runs in Verilator, outside sign-off |
 | `make throughput-model` | The reference model's figure for the sustained workload |
 | `make model`, `make model-faults` | The Murphi message and pipeline models, and their seeded faults |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | The partition's flow by stage |
 | `make partition-views` | The routed partition's LEF and its Liberty views, one corner a session |
+| `make partition-eco`, `make partition-eco-views` | Repair on the routed partition with extracted parasitics, then its final report, GDS and views (variant `eco`, which sign-off and the top use) |
+| `make handoff` | GDS, netlist, SPEF, SDC and pin order files of both levels, and the partition's LEF and Liberty, in `build/handoff/` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's flow by stage |
 | `make partition-timing`, `make top-timing` | Placed timing reports |
 | `make partition-picture`, `make top-picture` | Layout pictures |
