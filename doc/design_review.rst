@@ -226,9 +226,8 @@ column gives the state of the cover at the commit that last changed this table.
        the first stages of its synchronizers, a path bounded by a maximum
        delay.
      - ``signoff`` timing at both levels, ``signoff run --early``
-     - early checks passing at both levels; top's sign-off timing after
-       routing (run t13) passes the constraint checks and misses slack
-       elsewhere (listed); partition not yet routed
+     - early checks passing at both levels; the whole sign-off runs (p10,
+       t18) pass the constraint checks and miss slack elsewhere (listed)
    * - 20
      - A writeback to r5, which is not pending, is accepted at edge k. A
        request with destination r5, accepted at edge k-1, is granted at edge

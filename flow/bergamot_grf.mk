@@ -19,7 +19,7 @@ TOP_HOOKS = $(addprefix flow/bergamot_grf/, config.mk read_constraints.tcl \
   floorplan.tcl pins.tcl pins_west.txt pins_east.txt pins_south.txt \
   scan_swap.tcl pdn.tcl scan_stitch.tcl place_repair.tcl)
 TOP_LATE_HOOKS = $(addprefix flow/bergamot_grf/, config_route.mk clock_prepare.tcl clock_repair.tcl \
-  read_constraints_tree.tcl final_setup.tcl global_route_setup.tcl)
+  read_constraints_tree.tcl final_setup.tcl global_route_setup.tcl) flow/clock_branches.tcl
 TOP_STAMP = $(TOP_WORK)/hooks.$(shell cat $(TOP_HOOKS) | sha1sum | cut -c1-16)
 TOP_LATE_STAMP = $(TOP_WORK)/late_hooks.$(shell cat $(TOP_LATE_HOOKS) | sha1sum | cut -c1-16)
 

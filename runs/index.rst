@@ -245,11 +245,121 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 18,223
      - not measured
+   * - p9
+     - ``grf_partition``
+     - ``5efb412``
+     - global route, stopped in hold repair
+     - -163.8
+     - -3.30
+     - -214
+     - 654
+     - not routed
+     - not measured
+     - 52.6% placed
+   * - p10
+     - ``grf_partition``
+     - ``5efb412``
+     - routed, whole sign-off (base)
+     - -43.6
+     - -1.48
+     - -4.1
+     - 566
+     - 0
+     - 39,941
+     - 55.0%
+   * - p10
+     - ``grf_partition`` (repair stage tried)
+     - ``a36ddf4``
+     - routed again, sign-off stopped
+     - -695.8
+     - -17.42
+     - -17.5
+     - 619
+     - 0
+     - not measured
+     - not measured
+   * - p10
+     - ``grf_partition`` (eco)
+     - ``132aded``
+     - routed, whole sign-off
+     - -42.4
+     - -1.39
+     - -4.1
+     - 566
+     - 0
+     - 39,941
+     - 55.0%
+   * - t14
+     - ``bergamot_grf``
+     - ``5efb412``
+     - tree, on p9's views
+     - -462.8
+     - -102.1
+     - +10.0
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - t15
+     - ``bergamot_grf``
+     - ``5efb412``
+     - global route, on p10's tree views
+     - -141.7
+     - -14.30
+     - +10.0
+     - 828
+     - not routed
+     - not measured
+     - not measured
+   * - t16
+     - ``bergamot_grf``
+     - ``b9a7516``
+     - routed, on p10's tree views
+     - -12.5
+     - -0.13
+     - +10.0
+     - 827
+     - 0
+     - 17,434
+     - not measured
+   * - t17
+     - ``bergamot_grf``
+     - ``66fa2f5``
+     - global route, stopped in hold repair
+     - -25.7
+     - -0.10
+     - -150.6
+     - not measured
+     - not routed
+     - not measured
+     - not measured
+   * - t18
+     - ``bergamot_grf``
+     - ``07fe4e7``
+     - routed, whole sign-off
+     - -55.9
+     - see record
+     - -42.3
+     - 1,444
+     - 2
+     - 19,637
+     - not measured
+   * - t19
+     - ``bergamot_grf``
+     - ``07fe4e7`` with no delay stage
+     - tree, trial
+     - -149.6
+     - -0.29
+     - +10.0
+     - not routed
+     - not routed
+     - not measured
+     - not measured
 
 Records:
 
 * First synthesis and the send-tag count: cell counts at both levels.
 * Partition placement: runs p1 to p3.
 * Top placement: runs t8 to t10.
-* Partition clock tree and routing: runs p4 to p8.
-* Top clock tree and routing: runs t11 to t13.
+* Partition clock tree and routing: runs p4 to p10.
+* Top clock tree and routing: runs t11 to t19.

@@ -8,7 +8,8 @@ grf_partition,excepted_endpoints,0
 grf_partition,exceptions,2
 grf_partition,hold_slack_ns,-0.004093
 grf_partition,period_ns,1
-grf_partition,setup_slack_ns,-0.043626
+grf_partition,power_mw,93.5054
+grf_partition,setup_slack_ns,-0.042409
 grf_partition,synth_cells,31156
 grf_partition,timed_endpoints,28190
 grf_partition,wire_length_um,774221

@@ -182,3 +182,39 @@ edge, and the router cleared every violation in 22 minutes at four threads.
 Each staging macro now has a BUFx12 of its own on the register tree. The flow's
 final report gives 17,434 standard cells of the top's own besides taps and fill,
 9,231 of them repair buffers.
+
+t17 to t19: the routed partition's views and the AXI clock
+----------------------------------------------------------
+
+Run t17 takes the top again from synthesis at ``66fa2f5``, where the MODE
+registers ignore the AXI slave until its reset has reached it (design review,
+row 29), on the views of the routed partition p10, written one corner a
+session. After the tree, hold at the fast corner missed by 144 ps on the MODE
+registers, and repair at global route stopped at -150.6 ps. The divider's clock
+gate sits near the root, so the AXI slave was clocked about 250 ps ahead of the
+clk registers that take its requests::
+
+    178.66  u_axi_slave.write_value[2]$_DFFE_PP_/CLK (axi_clk, fast corner)
+    434.25  u_control_regs.issue_hold[2]$_SDFFE_PN0P_/CLK (clk)
+    -89.05  slack (VIOLATED), with seven hold buffers already on the path
+
+Run t18 (``07fe4e7``) puts delay stages after the gate until the axi_clk
+branch's mean arrival matches the clk registers': 12 stages, 659.7 ps against
+659.3 ps at the slow corner. Hold was then met after the tree, with setup at
+-25.7 ps on ``scan_out[7]`` alone. Global routing overflowed on 1,444 edges,
+and repair there left -54.8 ps on EU1's writeback valid into its partition.
+
+The partitions' registers sit at about 581 ps (pins at 209 to 221 ps, 371 ps of
+tree), 78 ps ahead of the top's. Run t19 tried the top with no delay stage, and
+setup after the tree fell to -149.6 ps on the partitions' scan outputs to the
+top's ports, so t18's three stages stay. The top's ``scan_out`` ports have a
+500 ps output budget in ``func``, while the partition's constraints leave
+only 400 ps outside it for its scan outputs, so the two budgets add up to more
+than a cycle on that path whatever the stages.
+
+Run t18's router ended after 64 passes with 2 violations, a short on M6 where a
+leaf of the top's register tree meets partition 1's edge::
+
+    violation type: Short
+        srcs: inst:u_partition1 net:clknet_3_1_0_clk_regs
+        bbox = (159.5410, 32.1280) - (159.6590, 32.1600) on Layer M6

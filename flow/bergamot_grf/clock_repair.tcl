@@ -113,36 +113,7 @@ estimate_parasitics -placement
 # about 250 ps ahead of the registers on clk that take its requests, and hold
 # repair at the fast corner stopped at -144 ps (run t17). Buffers after the
 # gate bring the branch's mean arrival to within 15 ps of the clk registers'.
-proc clock_arrival {pins} {
-  # the timer searches arrivals only when a slack is asked for
-  sta::worst_slack -max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path ne "NULL"} {
-      set total [expr {$total + [$path arrival]}]
-      incr count
-    }
-  }
-  return [expr {$count ? 1e12 * $total / $count : 0.0}]
-}
-proc branch_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm Y]
-    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[branch_registers [$output getNet]]
-    } else {
-      lappend found [$inst getName]
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] .. clock_branches.tcl]
 
 set block [ord::get_db_block]
 set divider_gate [$block findInst u_clock_divider.u_clock_gate.u_icg]

@@ -84,37 +84,7 @@ estimate_parasitics -placement
 # two or three levels where the ungated tree has six or seven. Their registers
 # take wb_data from the port, so buffers after each gate bring the branch's
 # mean arrival to within 15 ps of the ungated registers' mean.
-proc clock_arrival {pins} {
-  # the timer searches arrivals only when a slack is asked for
-  sta::worst_slack -max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path ne "NULL"} {
-      set total [expr {$total + [$path arrival]}]
-      incr count
-    }
-  }
-  return [expr {$count ? 1e12 * $total / $count : 0.0}]
-}
-
-proc branch_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm Y]
-    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[branch_registers [$output getNet]]
-    } else {
-      lappend found [$inst getName]
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] .. clock_branches.tcl]
 
 set block [ord::get_db_block]
 set gates {}

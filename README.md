@@ -9,40 +9,43 @@ scoreboard that orders reads behind outstanding writes. The top level,
 spine, with the send-return unit (four 64x64 two-port SRAMs) and the AXI4-Lite
 registers in a strip on the south edge.
 
-![Top level after routing, run t13](runs/pictures/bergamot_grf_t13_routed.png)
+![Top level after routing, run t18](runs/pictures/bergamot_grf_t18_routed.png)
 
 ## Status
 
-The design is not signed off, and no whole `signoff run` has been made yet;
-the routed top has had sign-off's timing, clock and electrical checks alone.
-The top is routed with no router violations (run t13, `198cb33`), on views of
-the partition taken after its clock tree. The partition has its clock tree and
-global routes (run p8) and was still in detailed routing when these figures
-were taken, so neither level has a GDS: the top's waits for the partition's.
-Timing after routing misses at both levels, because this pass routed without
-timing repair on global-route parasitics. The sustained throughput misses its
-goal because of the architecture (see below).
+The design is not signed off. Both levels are routed, have a GDS and have had
+a whole `signoff run`, and every check that missed stands in `signoff/pending`
+with its figure and cause. The partition (run p10, variant `eco`, its
+configuration at `132aded`) ended SIGNOFF FAIL with slack, clocks, electrical
+and IR drop missing and 23 checks passing, DRC and LVS among them. The top
+(run t18, `07fe4e7` with its sign-off configuration of this commit) missed
+slack, clocks, electrical, IR drop, routing (one short on M6 at partition 1's
+edge) and structure, the last on AXI data bits that the allow list added
+after the run now names. The sustained throughput misses its goal because of
+the architecture (see below).
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | +11.0 ps after the tree with repair (p8); -1121 ps at global route without repair (p8) | p8, `198cb33` |
-| Core clock and `axi_clk`, top, func | 1.0 GHz and 500 MHz | -137.3 ps after routing, 55 endpoints (sign-off timing checks alone) | t13, `198cb33` |
-| Hold, top | 8 ps uncertainty, every corner | -38.7 ps at FF in `func` (EU0 writeback data into its partition), -87.2 ps output hold in `shift` (sign-off timing checks alone) | t13, `198cb33` |
-| Scan shift | 100 MHz | +2545.6 ps (top, placed, t13); +6410.8 ps (partition, placed, p4) | t13, p4 |
-| Reads per EU per cycle, sustained workload | at least 1.6 | 1.215 (`make bench`), 1.244 (sign-off bench) | `9a0b157` |
-| Request to operand, granted at once | at most 5 cycles | 5 | `9a0b157` |
-| Scoreboard check and set | one cycle | one cycle, met after the tree | p8 |
-| SLVT share | at most 35% per level | partition 7.9% (p8, global route), top 2.4% (t13, routed); no SLVT scan flop | p8, t13 |
-| Partition utilization | 52% | 52.6% placed on 219 x 160 um | p4, `f7a6b8e` |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | -42.4 ps at SS on the banks' write data, 116 endpoints (sign-off) | p10, `132aded` |
+| Core clock and `axi_clk`, top, func | 1.0 GHz and 500 MHz | -55.9 ps at SS (AXI write request into the MODE registers), -137.6 ps on the partitions' scan outputs to `scan_out[7]` (sign-off) | t18, `07fe4e7` |
+| Hold | 8 ps uncertainty, every corner | partition -4.1 ps at FF (6 writeback inputs); top -42.3 ps at FF (send-return inputs, 566 endpoints) | p10, t18 |
+| Flat timing across the hierarchy | every mode and corner | own check: func, slow corner, -163.5 ps setup (partition 0's last scan flop to `scan_out[7]`), -23.8 ps hold; see `signoff/pending` for the other modes and corners | p10 and t18 sign-off runs |
+| Scan shift | 100 MHz | +6.46 ns (partition, sign-off) | p10 |
+| Reads per EU per cycle, sustained workload | at least 1.6 | 1.244 (sign-off bench) | p10 run, `132aded` |
+| Request to operand, granted at once | at most 5 cycles | 5 | p10 run |
+| Scoreboard check and set | one cycle | one cycle | p10 |
+| SLVT share | at most 35% per level | partition 9.2%, top 2.5%; no SLVT scan flop (own check) | p10, t18 |
+| Partition utilization | 52% | 52.6% placed; 55.0% routed with repair buffers (core 214.7 x 155.5 um, 33,382 um2; die 219 x 160 um, 35,040 um2) | p4, p10 |
 | Channels between partitions | at most 12 um | 12.0 um spine, 11.8 and 11.5 um column gaps | t13 |
-| Register arrival at port registers | within 5% of the period (50 ps) of the mean | partition up to 62.5 ps off (p8, own check), top 110.6 ps off (t13, sign-off) | p8, t13 |
-| Routing | no router violations | top 0 after six passes (t13); partition 27,088 after the first pass, not finished | t13, p8 |
-| Static IR drop | 3% (0.8% partition, 2.2% top) | not run | |
-| Cells, all levels | about 110,000 | 168,251 standard cells (4 x 37,507 after global routing, 18,223 routed) | p8, t13 |
+| Register arrival at port registers | within 50 ps of the mean | partition 64.6 ps off, top 114.8 ps off (sign-off) | p10, t18 |
+| Routing | no router violations | partition 0; top 2 (one M6 short and its via at partition 1's edge) | p10, t18 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | pass at both levels | p10, t18 |
+| Static IR drop | 3% (0.8% partition, 2.2% top) | partition VSS 3.26% (VDD passes); top VDD 4.38%, VSS 4.96% | p10, t18 |
+| Cells, all levels | about 110,000 | 179,401 standard cells (4 x 39,941 and 19,637), 22,491 of them repair buffers | p10, t18 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
-| Bench, coverage, mutants | sign-off bars | bench 15/15, coverage and mutants passing at both levels | `9a0b157` |
-| Scan chains | every chain shifts | all 20 shift two patterns with no mismatch (top's own 511, 511, 511 and 547 flops, each partition 1430, 1430, 1430 and 1429), on the routed top with the partition's netlist after global routing | t13, p8 |
-| Four-state reset simulation | no unknown control output | pass (44 signals, three release orders) | `198cb33` |
+| Bench, coverage, mutants, gate-level bench, equivalence | sign-off bars | pass at both levels | p10, t18 |
+| Scan chains | every chain shifts | partition: 4 chains (1430, 1430, 1430, 1429 flops), 0 mismatches | p10 |
+| Four-state reset simulation | no unknown control output | pass (44 signals, three release orders) | `66fa2f5` |
 | Protocol models | pass within 5 minutes | both pass (3.48 and 2.20 million states, 169 and 176 s) | `6d6999a` |
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
@@ -52,17 +55,17 @@ Open items are listed in `signoff/pending` with their figures. The main ones:
   about 1.24 reads per EU per cycle. Reaching 1.6 needs issue queues per
   thread, and the operands would then leave out of issue order, which the
   operand port cannot carry (design review, rows 22 and 26).
-- Partition routing: the two bank channels and the macro columns beside them
-  carry every bus between the bands. Widening the channels cut the global-route
-  overflow from 29,247 to 606, but the routes detour, and global routing gives
-  -1121 ps without repair. The next pass repairs at global route with more
-  time, or on the routed database.
-- Top timing after routing: -137.3 ps in the send-return unit and -98.0 ps of
-  hold at the partitions' inputs, with the top's register tree spread over
-  319 ps behind its delay stages.
-- Register arrival at port registers, at both levels (`signoff/pending`).
-- GDS at both levels, the whole sign-off runs, IR drop, DRC and LVS, flat
-  timing, and the partition views written from the routed partition.
+- Partition timing: the banks' write data is selected among four write-buffer
+  entries by `write_active` and sent to both bank channels in the write cycle
+  itself, and its routes detour across the macro columns (-42.4 ps). A repair
+  on the routed partition that routed it again made setup worse (-695.8 ps),
+  and was dropped.
+- Slew at both levels (526 pins in the partition, 36 at the top), register
+  arrival at port registers, and the partition's scan outputs, whose budget
+  leaves the top's `scan_out` ports more than a cycle of path in `func`.
+- IR drop at both levels, above the split of the 3% limit.
+- The top's hold at the send-return inputs at the fast corner, and the M6 short
+  at partition 1's edge.
 
 ## RTL freeze
 
@@ -73,6 +76,11 @@ synchronizers on both edges with the divider running through a reset of one
 domain (design review, rows 24, 25, 27 and 28). Later RTL changes need a reason
 from a report, a review or a failing test. Coverage runs in CI from the freeze
 on.
+
+One change came after the freeze, at `66fa2f5`: the MODE registers take no
+request from the AXI slave before its reset has reached it. Sign-off's
+gate-level bench, started from all ones, showed every EU held and switched to
+large mode after reset by a write that no master made (design review, row 29).
 
 ## Using the repository
 
