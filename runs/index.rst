@@ -337,8 +337,8 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - ``bergamot_grf``
      - ``07fe4e7``
      - routed, whole sign-off
-     - -55.9
-     - see record
+     - -137.6
+     - -0.46
      - -42.3
      - 1,444
      - 2
@@ -355,6 +355,9 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - not routed
      - not measured
      - not measured
+
+The whole sign-off runs write their main figures to ``runs/signoff.csv``
+(``signoff run --record``), from runs p10 (variant eco) and t18.
 
 Records:
 

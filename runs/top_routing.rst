@@ -218,3 +218,31 @@ leaf of the top's register tree meets partition 1's edge::
     violation type: Short
         srcs: inst:u_partition1 net:clknet_3_1_0_clk_regs
         bbox = (159.5410, 32.1280) - (159.6590, 32.1600) on Layer M6
+
+t18: the whole sign-off run
+---------------------------
+
+The whole run on t18, with the views and GDS of partition p10 (variant eco),
+ended ``SIGNOFF FAIL``: 21 checks passed, DRC and LVS, equivalence, the
+gate-level bench from random starts and from all ones, crossings, power and
+mutants (96.7% and 100%) among them::
+
+    FAIL  structure  18 constant outputs ..., 31 unread inputs ...
+    FAIL  routing    rules/Short/M6: clknet_3_1_0_clk_regs and inst:u_partition1 at 159.600 32.144 um
+    FAIL  ir         drop/VDD: 4.3811 % (at most 2.2) ... drop/VSS: 4.9559 % (at most 2.2)
+    FAIL  levels     grf_partition: build/signoff/grf_partition/report.json says FAIL
+    OPEN  slack      setup/func/SS: -0.055929 ns ... write_request to u_control_regs.write_state[3]
+                     output_setup/func/SS: -0.13764 ns, u_partition0/scan_out[3] to scan_out[7]
+                     hold/func/FF: -0.042334 ns, ret_data[193] to u_send_return.input_data[193]; 566 of 7038
+    OPEN  clocks     port_skew/func/SS/clk: 0.1148 ns (at most 0.05), g_eu_reset[2].u_reset/sync_rst_n
+    OPEN  electrical slew/func/SS: 36 pins over; worst scan_out[6] 0.3865 ns
+
+The clock-pin slew of 375 ps at the staging macros' leaves in t13 is gone with
+their own buffers (worst clock slew 53.5 ps). The structure check failed on the
+AXI bits that the narrower registers leave unused. The allow list added after
+the run names them with their reason, and ``signoff run --only structure``
+passes on it. The top's own checks on t18: scan shift passes through all 20
+chains, and SLVT is 2.5% of its 19,637 standard cells. Flat timing and the
+register arrival at port registers fail, with figures in ``signoff/pending``.
+Not done in this pass: repair of the top after routing, and a whole run after
+the allow list.

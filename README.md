@@ -18,18 +18,20 @@ a whole `signoff run`, and every check that missed stands in `signoff/pending`
 with its figure and cause. The partition (run p10, variant `eco`, its
 configuration at `132aded`) ended SIGNOFF FAIL with slack, clocks, electrical
 and IR drop missing and 23 checks passing, DRC and LVS among them. The top
-(run t18, `07fe4e7` with its sign-off configuration of this commit) missed
-slack, clocks, electrical, IR drop, routing (one short on M6 at partition 1's
-edge) and structure, the last on AXI data bits that the allow list added
-after the run now names. The sustained throughput misses its goal because of
+(run t18, `07fe4e7`) ended SIGNOFF FAIL with 21 checks passing, DRC and LVS
+among them, and slack, clocks, electrical, IR drop, routing (one short on M6
+at partition 1's edge), levels (the partition's run failed) and structure
+missing. The structure check failed on AXI data bits that the narrower
+registers leave unused, and passes with the allow list added after the run
+(`signoff run --only structure`). The sustained throughput misses its goal because of
 the architecture (see below).
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition, func | 1.0 GHz, WNS >= 0 | -42.4 ps at SS on the banks' write data, 116 endpoints (sign-off) | p10, `132aded` |
-| Core clock and `axi_clk`, top, func | 1.0 GHz and 500 MHz | -55.9 ps at SS (AXI write request into the MODE registers), -137.6 ps on the partitions' scan outputs to `scan_out[7]` (sign-off) | t18, `07fe4e7` |
+| Core clock and `axi_clk`, top, func | 1.0 GHz and 500 MHz | -55.9 ps at SS between registers (AXI write request into the MODE registers), -137.6 ps on partition 0's scan output to `scan_out[7]` (sign-off) | t18, `07fe4e7` |
 | Hold | 8 ps uncertainty, every corner | partition -4.1 ps at FF (6 writeback inputs); top -42.3 ps at FF (send-return inputs, 566 endpoints) | p10, t18 |
-| Flat timing across the hierarchy | every mode and corner | own check: func, slow corner, -163.5 ps setup (partition 0's last scan flop to `scan_out[7]`), -23.8 ps hold; see `signoff/pending` for the other modes and corners | p10 and t18 sign-off runs |
+| Flat timing across the hierarchy | every mode and corner | own check fails: setup -163.5 ps (func, slow, partition 0's scan output to `scan_out[7]`), hold down to -40.1 ps at the fast corner in both modes; in `shift` the timer gives 4,138 gated registers no clock edge | p10 and t18 sign-off runs |
 | Scan shift | 100 MHz | +6.46 ns (partition, sign-off) | p10 |
 | Reads per EU per cycle, sustained workload | at least 1.6 | 1.244 (sign-off bench) | p10 run, `132aded` |
 | Request to operand, granted at once | at most 5 cycles | 5 | p10 run |
@@ -44,7 +46,7 @@ the architecture (see below).
 | Cells, all levels | about 110,000 | 179,401 standard cells (4 x 39,941 and 19,637), 22,491 of them repair buffers | p10, t18 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
 | Bench, coverage, mutants, gate-level bench, equivalence | sign-off bars | pass at both levels | p10, t18 |
-| Scan chains | every chain shifts | partition: 4 chains (1430, 1430, 1430, 1429 flops), 0 mismatches | p10 |
+| Scan chains | every chain shifts | all 20 shift two patterns with no mismatch on the routed netlists (top's own 511, 511, 511 and 547 flops, each partition 1430, 1430, 1430 and 1429) | p10, t18 |
 | Four-state reset simulation | no unknown control output | pass (44 signals, three release orders) | `66fa2f5` |
 | Protocol models | pass within 5 minutes | both pass (3.48 and 2.20 million states, 169 and 176 s) | `6d6999a` |
 
