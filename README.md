@@ -23,8 +23,11 @@ among them, and slack, clocks, electrical, IR drop, routing (one short on M6
 at partition 1's edge), levels (the partition's run failed) and structure
 missing. The structure check failed on AXI data bits that the narrower
 registers leave unused, and passes with the allow list added after the run
-(`signoff run --only structure`). The sustained throughput misses its goal because of
-the architecture (see below).
+(`signoff run --only structure`). The sustained throughput misses its goal
+because of the architecture (see below). `make signoff` was not run end to end
+in this pass. The runs were made stage by stage with the committed scripts;
+the top was placed and its tree built on the routed partition's views before
+the renaming stage, which changes no timing arc.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
@@ -38,12 +41,12 @@ the architecture (see below).
 | Scoreboard check and set | one cycle | one cycle | p10 |
 | SLVT share | at most 35% per level | partition 9.2%, top 2.5%; no SLVT scan flop (own check) | p10, t18 |
 | Partition utilization | 52% | 52.6% placed; 55.0% routed with repair buffers (core 214.7 x 155.5 um, 33,382 um2; die 219 x 160 um, 35,040 um2) | p4, p10 |
-| Channels between partitions | at most 12 um | 12.0 um spine, 11.8 and 11.5 um column gaps | t13 |
+| Channels between partitions | at most 12 um | 12.0 um spine, 11.8 and 11.5 um column gaps (floorplan check; the floorplan is unchanged since t13) | t18 |
 | Register arrival at port registers | within 50 ps of the mean | partition 64.6 ps off, top 114.8 ps off (sign-off) | p10, t18 |
 | Routing | no router violations | partition 0; top 2 (one M6 short and its via at partition 1's edge) | p10, t18 |
 | DRC, LVS | the kit's deck, no class beyond a stock block's | pass at both levels | p10, t18 |
 | Static IR drop | 3% (0.8% partition, 2.2% top) | partition VSS 3.26% (VDD passes); top VDD 4.38%, VSS 4.96% | p10, t18 |
-| Cells, all levels | about 110,000 | 179,401 standard cells (4 x 39,941 and 19,637), 22,491 of them repair buffers | p10, t18 |
+| Cells, all levels | about 110,000 | 179,401 standard cells (4 x 39,941 and 19,637), 55,851 of them repair buffers | p10, t18 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
 | Bench, coverage, mutants, gate-level bench, equivalence | sign-off bars | pass at both levels | p10, t18 |
 | Scan chains | every chain shifts | all 20 shift two patterns with no mismatch on the routed netlists (top's own 511, 511, 511 and 547 flops, each partition 1430, 1430, 1430 and 1429) | p10, t18 |
