@@ -10,19 +10,16 @@ KIT_SCRIPTS = flow/kit_eco.tcl flow/route_repair.tcl flow/route_procs.tcl $(BANN
   macro-places-partition macro-places-top check-macro-places-case
 
 # partition
-# The partition estimates signal wires at M2 (flow/grf_partition/wire_rc.tcl),
-# so its kit estimate takes M2's raised values for them.
-KIT_PARTITION_ESTIMATES = $(KIT_OUT)/wire_rc_raised.tcl
-PARTITION_KIT_SETTINGS = $(KIT_FLOW_SETTINGS) LAYER_PARASITICS_FILE=$(abspath $(KIT_PARTITION_ESTIMATES))
-
-$(KIT_PARTITION_ESTIMATES): $(KIT_ESTIMATES)
-	sed -n 's/^set_layer_rc -layer M2 /set_wire_rc -signal /p' $(KIT_ESTIMATES) | cat $(KIT_ESTIMATES) - > $@
+# The partition's own estimate (flow/grf_partition/wire_rc.tcl) reads the
+# raised layer values and adds its correlation raise to them.
+PARTITION_KIT_SETTINGS = $(KIT_FLOW_SETTINGS) KIT_LAYER_VALUES=$(abspath $(KIT_ESTIMATES)) \
+  LAYER_PARASITICS_FILE=$(abspath flow/grf_partition/wire_rc.tcl)
 
 PARTITION_FROZEN = $(PARTITION_WORK)/results/asap7/grf_partition/eco
 PARTITION_KIT = $(PARTITION_WORK)/results/asap7/grf_partition/kit
 PARTITION_KIT_STAMP = $(PARTITION_KIT)/kit.$(shell cat flow/grf_partition/kit_eco.tcl $(KIT_SCRIPTS) | sha1sum | cut -c1-16)
 
-$(PARTITION_KIT_STAMP): $(PARTITION_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_PARTITION_ESTIMATES)
+$(PARTITION_KIT_STAMP): $(PARTITION_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 	rm -rf $(PARTITION_KIT)
 	mkdir -p $(PARTITION_KIT)
 	cp $(PARTITION_FROZEN)/6_final.odb $(PARTITION_KIT)/6_0_frozen.odb

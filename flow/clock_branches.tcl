@@ -159,3 +159,85 @@ proc pull_port_registers {pins window radius} {
   }
   return $moved
 }
+
+# useful skew at the leaves
+# Registers that miss setup at their data inputs, while their outputs and
+# their hold have slack to give, get a delay buffer between their leaf and
+# their clock pins, one a round. The bank read-address and write-data
+# registers of run p17 were clocked 20 to 80 ps ahead of the issue queue's
+# registers that drive them, with over 280 ps of slack after them. Registers
+# behind a clock gate and port registers keep their arrival, since the gated
+# branches are balanced and the port budgets hold the port registers to a
+# window.
+proc delay_capture_registers {margin step rounds} {
+  set block [ord::get_db_block]
+  set delay_cell BUFx4_ASAP7_75t_L
+  set port_registers {}
+  foreach pin [port_register_pins] {
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack -max
+    set chosen {}
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[$net getSigType] ne "CLOCK" || [string match *gated_clk* [$net getName]] || [string match *_delayed_* [$net getName]]} {
+        continue
+      }
+      set loads {}
+      set registers {}
+      foreach sink [$net getITerms] {
+        set sink_inst [$sink getInst]
+        set name [$sink_inst getName]
+        if {[$sink isOutputSignal] || [[$sink getMTerm] getName] ne "CLK" || ![string match *DF* [[$sink_inst getMaster] getName]]
+            || [dict exists $port_registers $name]} {
+          continue
+        }
+        set setup_in 1e9
+        set setup_out 1e9
+        set hold_in 1e9
+        foreach pin [get_pins -quiet $name/D] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $setup_in} { set setup_in $slack }
+        }
+        foreach pin [concat [get_pins -quiet $name/D] [get_pins -quiet $name/SI]] {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $hold_in} { set hold_in $slack }
+        }
+        foreach pin [concat [get_pins -quiet $name/Q] [get_pins -quiet $name/QN]] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $setup_out} { set setup_out $slack }
+        }
+        if {$setup_in < $margin && $setup_out - $setup_in > 2 * $step && $hold_in - $step >= 10} {
+          lappend loads [get_pins $name/CLK]
+          lappend registers $sink_inst
+        }
+      }
+      if {[llength $loads]} {
+        lappend chosen [list [$net getName] $loads $registers]
+      }
+    }
+    if {![llength $chosen]} {
+      break
+    }
+    set delayed 0
+    foreach leaf $chosen {
+      lassign $leaf net_name loads registers
+      set base [string map {\\ "" . _ [ _ ] _} $net_name]
+      insert_buffer -net [get_nets $net_name] -load_pins $loads -buffer_cell $delay_cell \
+        -buffer_name ${base}_skew_$round -net_name ${base}_skewed_$round
+      [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
+      incr delayed [llength $loads]
+    }
+    estimate_parasitics -placement
+    incr total $delayed
+    utl::info FLW 596 "useful skew round $round: $delayed registers on [llength $chosen] leaves delayed, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+  }
+  return $total
+}

@@ -144,6 +144,11 @@ utl::info FLW 523 "port registers: [llength $port_pins], $moved moved, mean cloc
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
+# useful skew
+# Registers that miss setup only by the tree's skew are clocked later, ahead
+# of hold repair, where their outputs and hold leave room for it.
+utl::info FLW 524 "[delay_capture_registers 30 25 3] registers clocked later"
+
 # Setup waits for global routing. Placement repair left 29.7 ps with ideal
 # clocks, the tree took it to -42.9 ps (TNS -355.6 ps, run p12), and repair
 # here then spent 25 minutes on the last 7 ps with placement parasitics.
