@@ -1007,6 +1007,16 @@ allowed). After the tree is built, a port register whose clock arrives more
 than 35 ps from that mean moves to the leaf net within 30 um, behind the same
 clock gate or none, whose registers' arrival lies nearest the mean.
 
+A register that misses setup at its data input after the tree, while its
+outputs have more than twice a delay buffer's 25 ps of setup slack and its
+data and scan inputs keep 10 ps of hold beyond it, is clocked later by a
+BUFx4 between its leaf and its clock pin, in up to three rounds. Port
+registers and registers behind a clock gate are left out, since their
+arrival is held to a window or balanced as a branch. This leaves the check
+cycle's own loop, from the queue heads back to themselves, unchanged, and
+mostly helps the bank read-address, write-data and granted registers that
+the loop feeds.
+
 The scan chains are stitched by place before the tree exists, and a chain
 then hops from one leaf cluster to another at most steps. A hop whose capture
 flop is clocked after its launch flop needs hold buffers, and 2,360 of them
@@ -1184,6 +1194,14 @@ than 30 ps of slack moves to its SLVT twin, up to 30% and 33% of the cells
 respectively, so that SLVT stays under its 35% limit. The twins differ only in their implant layers,
 so a routed database keeps its wires. Registers, clock gates and clock-tree
 cells keep their flavour.
+
+Placement and global routing in the partition estimate wires with the M2 to
+M6 capacitance 15% above the platform's layer values. With the platform's
+values, global routing read 33 ps more slack than the extracted routes on the
+median of the 1,792 endpoints under 20 ps of run p17, and 2 ps less with the
+raise, so repair before routing now aims at the slack that extraction will
+show. The kit update's flow applies the same raise on top of its own raised
+values.
 
 The macros' clock-to-output is 218 ps in the kit's view, which is typical only,
 so 240 ps with the 10% derate. The bank read stage therefore has about 700 ps
