@@ -16,9 +16,10 @@ module grf_check_stage
   input  logic [4:0]                 candidate_send,
   input  logic [4:0][7:0]            candidate_src0_bank,
   input  logic [4:0][7:0]            candidate_src1_bank,
-  input  logic [4:0][3:0][7:0]       candidate_src0_select,
-  input  logic [4:0][3:0][7:0]       candidate_src1_select,
-  input  logic [4:0][3:0][7:0]       candidate_dst_select,
+  input  logic [3:0][2:0]            head_pending,
+  input  logic [3:0][7:0]            arrival_src0_select,
+  input  logic [3:0][7:0]            arrival_src1_select,
+  input  logic [3:0][7:0]            arrival_dst_select,
   input  logic                       tag_available,
   input  logic [TAG_BITS-1:0]        head_tag,
   input  logic                       drain,
@@ -33,6 +34,9 @@ module grf_check_stage
   input  logic [INDEX_BITS-1:0]      return_clear_index,
 
   output logic [4:0]                 grant,
+  output logic [2:0]                 arrival_pending,
+  output logic                       set_valid,
+  output logic [INDEX_BITS-1:0]      set_index,
   output logic                       tag_pop,
   output logic [3:0]                 write_reserved,
   output logic [5:0]                 return_reserved,
@@ -59,13 +63,13 @@ module grf_check_stage
 
   localparam int REGISTERS = 1 << INDEX_BITS;
   localparam int CANDIDATES = 5;
+  localparam int ARRIVAL = 4;
 
   logic [REGISTERS-1:0]             pending;
   logic [REGISTERS-1:0]             set_mask;
   logic [REGISTERS-1:0]             write_clear_mask;
   logic [REGISTERS-1:0]             return_clear_mask;
-  logic                             set_valid;
-  logic [INDEX_BITS-1:0]            set_index;
+  logic [4:0][2:0]                  candidate_pending;
   logic [4:0]                       pending_stall;
   logic [4:0]                       released;
   logic [4:0]                       late_bank_conflict;
@@ -73,6 +77,8 @@ module grf_check_stage
   logic [4:0]                       write_conflict;
   logic [4:0]                       allowed;
   logic [4:0]                       eligible;
+  logic [3:0]                       head_grant;
+  logic                             arrival_grant;
   logic [4:0]                       may_go;
   logic [4:0]                       reserved;
   logic [4:0]                       blocked;
@@ -86,6 +92,19 @@ module grf_check_stage
   logic                             late_active;
   logic [7:0]                       granted_src1_bank;
   logic                             any_grant;
+  logic                             head_send;
+  logic                             head_dst_en;
+  logic [INDEX_BITS-1:0]            head_dst_index;
+  logic [1:0]                       head_thread;
+  logic                             head_src0_en;
+  logic                             head_src1_en;
+  logic [INDEX_BITS-1:0]            head_src0_index;
+  logic [INDEX_BITS-1:0]            head_src1_index;
+  logic [7:0]                       head_src1_bank;
+  logic                             head_late;
+  logic                             head_same;
+  logic [7:0]                       head_read_banks;
+  logic [7:0][5:0]                  head_read_rows;
   logic                             grant_send;
   logic                             grant_dst_en;
   logic [INDEX_BITS-1:0]            grant_dst_index;
@@ -121,40 +140,54 @@ module grf_check_stage
     end
   endfunction
 
-  // scoreboard lookup in three levels of AND-OR for each candidate and each register. the select
-  // lines hold the bank and the low row bits, so the first level takes one bit of each row and the
-  // last picks by the high row bits.
+  // scoreboard lookup of the arrival register in three levels of AND-OR for each register. the
+  // select lines hold the bank and the low row bits, so the first level takes one bit of each row
+  // and the last picks by the high row bits. the queue heads keep flags instead.
+  for (genvar operand = 0; operand < 3; operand++) begin : g_lookup
+    logic [3:0][7:0]  lookup_select;
+    logic [3:0]       lookup_high;
+    logic [15:0][3:0] row_hit;
+    logic [15:0]      high_hit;
+    logic [15:0]      high_select;
+
+    if (operand == 0) begin : g_src0
+      assign lookup_select = arrival_src0_select;
+      assign lookup_high = candidate_src0_index[ARRIVAL][8:5];
+    end else if (operand == 1) begin : g_src1
+      assign lookup_select = arrival_src1_select;
+      assign lookup_high = candidate_src1_index[ARRIVAL][8:5];
+    end else begin : g_dst
+      assign lookup_select = arrival_dst_select;
+      assign lookup_high = candidate_dst_index[ARRIVAL][8:5];
+    end
+
+    for (genvar row_high = 0; row_high < 16; row_high++) begin : g_high
+      for (genvar row_low = 0; row_low < 4; row_low++) begin : g_low
+        assign row_hit[row_high][row_low] = |(pending[row_high * 32 + row_low * 8 +: 8] & lookup_select[row_low]);
+      end
+      assign high_hit[row_high] = |row_hit[row_high];
+    end
+
+    assign high_select = 16'd1 << lookup_high;
+    assign arrival_pending[operand] = |(high_hit & high_select);
+  end
+
+  assign candidate_pending = {arrival_pending, head_pending};
+
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-    logic [2:0][3:0][7:0]       lookup_select;
     logic [2:0][INDEX_BITS-1:0] lookup_index;
     logic [2:0]                 lookup_en;
-    logic [2:0]                 lookup_hit;
     logic [2:0]                 just_set;
 
-    assign lookup_select = {candidate_dst_select[candidate], candidate_src1_select[candidate], candidate_src0_select[candidate]};
     assign lookup_index = {candidate_dst_index[candidate], candidate_src1_index[candidate], candidate_src0_index[candidate]};
     assign lookup_en = {candidate_dst_en[candidate], candidate_src1_en[candidate], candidate_src0_en[candidate]};
 
-    for (genvar operand = 0; operand < 3; operand++) begin : g_lookup
-      logic [15:0][3:0] row_hit;
-      logic [15:0]      high_hit;
-      logic [15:0]      high_select;
-
-      for (genvar row_high = 0; row_high < 16; row_high++) begin : g_high
-        for (genvar row_low = 0; row_low < 4; row_low++) begin : g_low
-          assign row_hit[row_high][row_low] = |(pending[row_high * 32 + row_low * 8 +: 8] & lookup_select[operand][row_low]);
-        end
-        assign high_hit[row_high] = |row_hit[row_high];
-      end
-
-      assign high_select = 16'd1 << lookup_index[operand][8:5];
-      assign lookup_hit[operand] = |(high_hit & high_select);
-
-      // the destination granted at the last edge is not in the scoreboard yet
+    // the destination granted at the last edge is not in the scoreboard or the flags yet
+    for (genvar operand = 0; operand < 3; operand++) begin : g_just_set
       assign just_set[operand] = lookup_en[operand] & set_valid & (lookup_index[operand] == set_index);
     end
 
-    assign pending_stall[candidate] = |(lookup_hit | just_set);
+    assign pending_stall[candidate] = |(candidate_pending[candidate] | just_set);
 
     assign released[candidate] = cleared(lookup_en[0], lookup_index[0], write_clear_valid, write_clear_index, return_clear_valid, return_clear_index)
                                | cleared(lookup_en[1], lookup_index[1], write_clear_valid, write_clear_index, return_clear_valid, return_clear_index)
@@ -202,7 +235,11 @@ module grf_check_stage
   assign late_banks = granted_src1_bank & {8{late_active}};
 
   // grant to the oldest eligible candidate
-  assign grant = oldest(eligible, candidate_older);
+  // the arrival register is younger than every head, so the heads' grant does not wait for its
+  // lookup, and the arrival is granted only when no head is eligible
+  assign head_grant = 4'(oldest({1'b0, eligible[3:0]}, candidate_older));
+  assign arrival_grant = eligible[ARRIVAL] & !(|eligible[3:0]);
+  assign grant = {arrival_grant, head_grant};
   assign any_grant = |eligible;
 
   // bank reservation
@@ -240,37 +277,52 @@ module grf_check_stage
 
   assign blocked[4] = 1'b0;
 
-  // granted request, selected by the one-hot grant
+  // granted head, selected by the one-hot grant
   always_comb begin
-    grant_send = 1'b0;
-    grant_dst_en = 1'b0;
-    grant_dst_index = '0;
-    grant_thread = '0;
-    grant_src0_en = 1'b0;
-    grant_src1_en = 1'b0;
-    grant_src0_index = '0;
-    grant_src1_index = '0;
-    grant_src1_bank = '0;
-    grant_late = 1'b0;
-    grant_same = 1'b0;
-    read_banks = '0;
-    read_rows = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      grant_send = grant_send | (candidate_send[candidate] & grant[candidate]);
-      grant_dst_en = grant_dst_en | (candidate_dst_en[candidate] & grant[candidate]);
-      grant_dst_index = grant_dst_index | (candidate_dst_index[candidate] & {INDEX_BITS{grant[candidate]}});
-      grant_thread = grant_thread | (candidate_thread[candidate] & {2{grant[candidate]}});
-      grant_src0_en = grant_src0_en | (candidate_src0_en[candidate] & grant[candidate]);
-      grant_src1_en = grant_src1_en | (candidate_src1_en[candidate] & grant[candidate]);
-      grant_src0_index = grant_src0_index | (candidate_src0_index[candidate] & {INDEX_BITS{grant[candidate]}});
-      grant_src1_index = grant_src1_index | (candidate_src1_index[candidate] & {INDEX_BITS{grant[candidate]}});
-      grant_src1_bank = grant_src1_bank | (candidate_src1_bank[candidate] & {8{grant[candidate]}});
-      grant_late = grant_late | (late[candidate] & grant[candidate]);
-      grant_same = grant_same | (same[candidate] & grant[candidate]);
-      read_banks = read_banks | ((candidate_src0_bank[candidate] | candidate_src1_bank[candidate]) & {8{grant[candidate]}});
-      read_rows = read_rows | (candidate_row[candidate] & {48{grant[candidate]}});
+    head_send = 1'b0;
+    head_dst_en = 1'b0;
+    head_dst_index = '0;
+    head_thread = '0;
+    head_src0_en = 1'b0;
+    head_src1_en = 1'b0;
+    head_src0_index = '0;
+    head_src1_index = '0;
+    head_src1_bank = '0;
+    head_late = 1'b0;
+    head_same = 1'b0;
+    head_read_banks = '0;
+    head_read_rows = '0;
+    for (int candidate = 0; candidate < ARRIVAL; candidate++) begin
+      head_send = head_send | (candidate_send[candidate] & head_grant[candidate]);
+      head_dst_en = head_dst_en | (candidate_dst_en[candidate] & head_grant[candidate]);
+      head_dst_index = head_dst_index | (candidate_dst_index[candidate] & {INDEX_BITS{head_grant[candidate]}});
+      head_thread = head_thread | (candidate_thread[candidate] & {2{head_grant[candidate]}});
+      head_src0_en = head_src0_en | (candidate_src0_en[candidate] & head_grant[candidate]);
+      head_src1_en = head_src1_en | (candidate_src1_en[candidate] & head_grant[candidate]);
+      head_src0_index = head_src0_index | (candidate_src0_index[candidate] & {INDEX_BITS{head_grant[candidate]}});
+      head_src1_index = head_src1_index | (candidate_src1_index[candidate] & {INDEX_BITS{head_grant[candidate]}});
+      head_src1_bank = head_src1_bank | (candidate_src1_bank[candidate] & {8{head_grant[candidate]}});
+      head_late = head_late | (late[candidate] & head_grant[candidate]);
+      head_same = head_same | (same[candidate] & head_grant[candidate]);
+      head_read_banks = head_read_banks | (banks[candidate] & {8{head_grant[candidate]}});
+      head_read_rows = head_read_rows | (candidate_row[candidate] & {48{head_grant[candidate]}});
     end
   end
+
+  // the arrival's grant selects last, since its lookup is the latest term of the cycle
+  assign grant_send = arrival_grant ? candidate_send[ARRIVAL] : head_send;
+  assign grant_dst_en = arrival_grant ? candidate_dst_en[ARRIVAL] : head_dst_en;
+  assign grant_dst_index = arrival_grant ? candidate_dst_index[ARRIVAL] : head_dst_index;
+  assign grant_thread = arrival_grant ? candidate_thread[ARRIVAL] : head_thread;
+  assign grant_src0_en = arrival_grant ? candidate_src0_en[ARRIVAL] : head_src0_en;
+  assign grant_src1_en = arrival_grant ? candidate_src1_en[ARRIVAL] : head_src1_en;
+  assign grant_src0_index = arrival_grant ? candidate_src0_index[ARRIVAL] : head_src0_index;
+  assign grant_src1_index = arrival_grant ? candidate_src1_index[ARRIVAL] : head_src1_index;
+  assign grant_src1_bank = arrival_grant ? candidate_src1_bank[ARRIVAL] : head_src1_bank;
+  assign grant_late = arrival_grant ? late[ARRIVAL] : head_late;
+  assign grant_same = arrival_grant ? same[ARRIVAL] : head_same;
+  assign read_banks = arrival_grant ? banks[ARRIVAL] : head_read_banks;
+  assign read_rows = arrival_grant ? candidate_row[ARRIVAL] : head_read_rows;
 
   assign tag_pop = grant_send;
 

@@ -18,6 +18,13 @@ module grf_issue_queue
   input  logic                       issue_send,
 
   input  logic [4:0]                 grant,
+  input  logic                       set_valid,
+  input  logic [INDEX_BITS-1:0]      set_index,
+  input  logic                       write_clear_valid,
+  input  logic [INDEX_BITS-1:0]      write_clear_index,
+  input  logic                       return_clear_valid,
+  input  logic [INDEX_BITS-1:0]      return_clear_index,
+  input  logic [2:0]                 arrival_pending,
   output logic                       busy,
   output logic [4:0]                 candidate_valid,
   output logic [4:0][1:0]            candidate_thread,
@@ -31,32 +38,37 @@ module grf_issue_queue
   output logic [4:0]                 candidate_send,
   output logic [4:0][7:0]            candidate_src0_bank,
   output logic [4:0][7:0]            candidate_src1_bank,
-  output logic [4:0][3:0][7:0]       candidate_src0_select,
-  output logic [4:0][3:0][7:0]       candidate_src1_select,
-  output logic [4:0][3:0][7:0]       candidate_dst_select
+  output logic [3:0][2:0]            head_pending,
+  output logic [3:0][7:0]            arrival_src0_select,
+  output logic [3:0][7:0]            arrival_src1_select,
+  output logic [3:0][7:0]            arrival_dst_select
 );
 
   localparam int ENTRY_BITS = 3 * INDEX_BITS + 4;
   localparam int ARRIVAL = 4;
 
-  // a slot holds the raw entry and, in the heads and the arrival register, its decoded bank and
-  // scoreboard selects
+  // a head holds the raw entry and its decoded banks. the arrival register also holds the
+  // scoreboard selects for its lookup.
   typedef struct packed {
     logic [ENTRY_BITS-1:0] entry;
     logic [7:0]            src0_bank;
     logic [7:0]            src1_bank;
+  } slot_t;
+
+  typedef struct packed {
+    slot_t                 slot;
     logic [3:0][7:0]       src0_select;
     logic [3:0][7:0]       src1_select;
     logic [3:0][7:0]       dst_select;
-  } slot_t;
+  } arrival_t;
 
   logic [INDEX_BITS-1:0] src0_index;
   logic [INDEX_BITS-1:0] src1_index;
   logic [INDEX_BITS-1:0] dst_index;
   logic [1:0]            queue;
   logic [ENTRY_BITS-1:0] incoming;
-  slot_t                 incoming_slot;
-  slot_t                 arrival;
+  arrival_t              incoming_slot;
+  arrival_t              arrival;
   logic                  arrival_valid;
   logic [1:0]            arrival_queue;
   logic [3:0]            arrival_here;
@@ -79,6 +91,11 @@ module grf_issue_queue
   logic [7:0]            keep;
   logic [7:0]            from_tail;
   logic [7:0]            from_arrival;
+  logic [2:0]            arrival_flag_next;
+  logic [3:0][2:0]       head_flag;
+  logic [3:0][2:0]       head_flag_next;
+  logic [3:0][2:0]       tail_flag;
+  logic [3:0][2:0]       tail_flag_next;
 
   function automatic logic [7:0] bank_select(input logic enable, input logic [2:0] bank);
     bank_select = enable ? 8'd1 << bank : 8'd0;
@@ -100,9 +117,34 @@ module grf_issue_queue
     decode.entry = entry;
     decode.src0_bank = bank_select(enable[0], index[0][2:0]);
     decode.src1_bank = bank_select(enable[1], index[1][2:0]);
-    decode.src0_select = lookup_select(enable[0], index[0][4:3], index[0][2:0]);
-    decode.src1_select = lookup_select(enable[1], index[1][4:3], index[1][2:0]);
-    decode.dst_select = lookup_select(enable[2], index[2][4:3], index[2][2:0]);
+  endfunction
+
+  function automatic arrival_t decode_arrival(input logic [ENTRY_BITS-1:0] entry);
+    logic [2:0][INDEX_BITS-1:0] index;
+    logic [2:0]                 enable;
+    index = entry[3 * INDEX_BITS-1:0];
+    enable = entry[3 * INDEX_BITS +: 3];
+    decode_arrival.slot = decode(entry);
+    decode_arrival.src0_select = lookup_select(enable[0], index[0][4:3], index[0][2:0]);
+    decode_arrival.src1_select = lookup_select(enable[1], index[1][4:3], index[1][2:0]);
+    decode_arrival.dst_select = lookup_select(enable[2], index[2][4:3], index[2][2:0]);
+  endfunction
+
+  // the scoreboard update of one edge applied to the flags of an entry, with the scoreboard's own
+  // precedence: the registered destination sets, and a clear of the same register wins
+  function automatic logic [2:0] flag_update(input logic [2:0] flag, input logic [ENTRY_BITS-1:0] entry);
+    logic [2:0][INDEX_BITS-1:0] index;
+    logic [2:0]                 enable;
+    logic                       set;
+    logic                       clear;
+    index = entry[3 * INDEX_BITS-1:0];
+    enable = entry[3 * INDEX_BITS +: 3];
+    for (int operand = 0; operand < 3; operand++) begin
+      set = enable[operand] & set_valid & (set_index == index[operand]);
+      clear = (write_clear_valid & (write_clear_index == index[operand]))
+            | (return_clear_valid & (return_clear_index == index[operand]));
+      flag_update[operand] = (flag[operand] | set) & !clear;
+    end
   endfunction
 
   // remap at the port
@@ -133,7 +175,7 @@ module grf_issue_queue
   // a send without dst_en (a store) gets no return, so it takes no tag and is queued as a plain read.
   // the gate sits here to keep it out of the check cycle.
   assign incoming = {issue_send & issue_dst_en, issue_dst_en, issue_src1_en, issue_src0_en, dst_index, src1_index, src0_index};
-  assign incoming_slot = decode(incoming);
+  assign incoming_slot = decode_arrival(incoming);
 
   // arrival register
   // it loads every cycle, since a request leaves it at the next edge either granted or queued. this
@@ -189,16 +231,47 @@ module grf_issue_queue
   for (genvar thread = 0; thread < 4; thread++) begin : g_slot
     always_ff @(posedge clk) begin
       if (head_refill[thread]) begin
-        head[thread] <= tail_valid[thread] ? decode(tail[thread]) : arrival;
+        head[thread] <= tail_valid[thread] ? decode(tail[thread]) : arrival.slot;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!tail_valid[thread] || pop[thread]) begin
-        tail[thread] <= arrival.entry;
+        tail[thread] <= arrival.slot.entry;
       end
     end
   end
+
+  // pending flags
+  // every queue slot keeps a flag for each enabled register in place of a scoreboard lookup. the
+  // flags follow every set and clear, and a request entering a slot brings the arrival's own lookup
+  // or the tail's flags, updated at that edge, so a flag always equals its scoreboard bit.
+  assign arrival_flag_next = flag_update(arrival_pending, arrival.slot.entry);
+
+  for (genvar thread = 0; thread < 4; thread++) begin : g_flag
+    assign head_flag_next[thread] = flag_update(head_flag[thread], head[thread].entry);
+    assign tail_flag_next[thread] = flag_update(tail_flag[thread], tail[thread]);
+
+    always_ff @(posedge clk) begin
+      if (!head_refill[thread]) begin
+        head_flag[thread] <= head_flag_next[thread];
+      end else if (tail_valid[thread]) begin
+        head_flag[thread] <= tail_flag_next[thread];
+      end else begin
+        head_flag[thread] <= arrival_flag_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!tail_valid[thread] || pop[thread]) begin
+        tail_flag[thread] <= arrival_flag_next;
+      end else begin
+        tail_flag[thread] <= tail_flag_next[thread];
+      end
+    end
+  end
+
+  assign head_pending = head_flag;
 
   // ready bits
   // a thread holds at most its two queue entries and the arrival register. ready is set only when
@@ -285,7 +358,7 @@ module grf_issue_queue
     slot_t slot;
 
     if (candidate == ARRIVAL) begin : g_arrival
-      assign slot = arrival;
+      assign slot = arrival.slot;
     end else begin : g_head
       assign slot = head[candidate];
     end
@@ -294,10 +367,11 @@ module grf_issue_queue
             candidate_dst_index[candidate], candidate_src1_index[candidate], candidate_src0_index[candidate]} = slot.entry;
     assign candidate_src0_bank[candidate] = slot.src0_bank;
     assign candidate_src1_bank[candidate] = slot.src1_bank;
-    assign candidate_src0_select[candidate] = slot.src0_select;
-    assign candidate_src1_select[candidate] = slot.src1_select;
-    assign candidate_dst_select[candidate] = slot.dst_select;
   end
+
+  assign arrival_src0_select = arrival.src0_select;
+  assign arrival_src1_select = arrival.src1_select;
+  assign arrival_dst_select = arrival.dst_select;
 
   assign busy = arrival_valid | (|head_valid) | (|tail_valid);
 

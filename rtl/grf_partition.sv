@@ -63,9 +63,13 @@ module grf_partition
   logic [4:0]                       candidate_send;
   logic [4:0][7:0]                  candidate_src0_bank;
   logic [4:0][7:0]                  candidate_src1_bank;
-  logic [4:0][3:0][7:0]             candidate_src0_select;
-  logic [4:0][3:0][7:0]             candidate_src1_select;
-  logic [4:0][3:0][7:0]             candidate_dst_select;
+  logic [3:0][2:0]                  head_pending;
+  logic [3:0][7:0]                  arrival_src0_select;
+  logic [3:0][7:0]                  arrival_src1_select;
+  logic [3:0][7:0]                  arrival_dst_select;
+  logic [2:0]                       arrival_pending;
+  logic                             set_valid;
+  logic [INDEX_BITS-1:0]            set_index;
   logic                             tag_available;
   logic                             tag_pop;
   logic [TAG_BITS-1:0]              head_tag;
@@ -170,6 +174,13 @@ module grf_partition
     .issue_dst_en          (issue_dst_en),
     .issue_send            (issue_send),
     .grant                 (grant),
+    .set_valid             (set_valid),
+    .set_index             (set_index),
+    .write_clear_valid     (write_clear_valid),
+    .write_clear_index     (write_clear_index),
+    .return_clear_valid    (return_clear_valid),
+    .return_clear_index    (return_clear_index),
+    .arrival_pending       (arrival_pending),
     .busy                  (queue_busy),
     .candidate_valid       (candidate_valid),
     .candidate_thread      (candidate_thread),
@@ -183,9 +194,10 @@ module grf_partition
     .candidate_send        (candidate_send),
     .candidate_src0_bank   (candidate_src0_bank),
     .candidate_src1_bank   (candidate_src1_bank),
-    .candidate_src0_select (candidate_src0_select),
-    .candidate_src1_select (candidate_src1_select),
-    .candidate_dst_select  (candidate_dst_select)
+    .head_pending          (head_pending),
+    .arrival_src0_select   (arrival_src0_select),
+    .arrival_src1_select   (arrival_src1_select),
+    .arrival_dst_select    (arrival_dst_select)
   );
 
   grf_send_tag_queue u_send_tag_queue (
@@ -213,9 +225,10 @@ module grf_partition
     .candidate_send        (candidate_send),
     .candidate_src0_bank   (candidate_src0_bank),
     .candidate_src1_bank   (candidate_src1_bank),
-    .candidate_src0_select (candidate_src0_select),
-    .candidate_src1_select (candidate_src1_select),
-    .candidate_dst_select  (candidate_dst_select),
+    .head_pending          (head_pending),
+    .arrival_src0_select   (arrival_src0_select),
+    .arrival_src1_select   (arrival_src1_select),
+    .arrival_dst_select    (arrival_dst_select),
     .tag_available         (tag_available),
     .head_tag              (head_tag),
     .drain                 (drain),
@@ -228,6 +241,9 @@ module grf_partition
     .return_clear_valid    (return_clear_valid),
     .return_clear_index    (return_clear_index),
     .grant                 (grant),
+    .arrival_pending       (arrival_pending),
+    .set_valid             (set_valid),
+    .set_index             (set_index),
     .tag_pop               (tag_pop),
     .write_reserved        (write_reserved),
     .return_reserved       (return_reserved),
