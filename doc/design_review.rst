@@ -14,7 +14,8 @@ was then tested on the design as it stood. Row 29 came from a failing
 gate-level run. Rows 30 to 35 are the review of the revision that gave each
 thread its own issue queue, made by working cases through the requirements,
 the revised plan and the specification as built, with nothing run; each was
-then tested on the revised RTL. No requirement was eased.
+then tested on the revised RTL. Row 36 came from the sign-off report of the
+routed partition. No requirement was eased.
 
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run, model or check that
@@ -444,3 +445,37 @@ column gives the state of the cover at the commit that last changed this table.
        write-data flops, about 700 queue-slot flops, twelve more pending
        lookups and the candidate selects), so the partition grows to a
        233 x 172 um die and fills 52.0% of its core at placement (run p11)
+   * - 36
+     - Sign-off of run p17's routed partition (``func``, SS) misses setup by
+       110.1 ps on the check cycle, at 1,511 endpoints. The worst path runs
+       from the predecoded select register of queue head 3 through its
+       scoreboard lookup (about 440 ps), the eligibility and the grant (about
+       240 ps) and the read-row multiplexer into the read address of bank 5.
+       Of the 1,533 endpoints within 30 ps of failing, the worst path of 835
+       starts at a head's select register and that of 664 at the arrival
+       register's bank bits, through the write-bank conflict and the
+       reservation into the write buffer's write data (-88.8 ps). The heads'
+       select registers are endpoints of the same loop (-81 to -93 ps), so
+       clock skew cannot help.
+     - Serious
+     - Every queue slot keeps a pending flag for each enabled register,
+       updated at every edge like its scoreboard bit and loaded from the
+       arrival register's lookup or from the tail's flags. Only the arrival
+       register looks the scoreboard up, and the heads carry no select
+       lines. The arrival is the youngest candidate, so its grant selects
+       last in the read rows, the registered request and the destination.
+       The outcome is the same in every cycle.
+     - ``make bench``, with every run's log compared with that of
+       ``5e9b691``. Sign-off's design, bench, coverage and mutants.
+       Placement with its setup repair (``make partition-place``) and
+       placed timing (``make partition-timing``) against run p19
+     - open: the RTL checks pass on ``eeab08b``, and the partition has been
+       placed but not routed or signed off. ``make bench`` passes 12 of 12
+       at 1.900 reads per EU per cycle, every log as on ``5e9b691``.
+       Sign-off's bench passes 15 of 15 (1.898), coverage is 100% of lines
+       and branches, and mutants 29 of 30 and 19 of 20 are caught. The two
+       survivors, in the write arbiter, also survive on ``5e9b691``. The
+       placement repair ended at +27.9 ps against +3.9 ps for p19, with 445
+       endpoints under its 50 ps margin against 1,518. Synthesis gives
+       38,097 cells against 45,573 (p19), and the placed partition fills
+       49.8% of its core against 53.1%

@@ -239,17 +239,17 @@ which keeps the age counters small.
 
 Left out: mode changes and the hold, so large mode and its copied ready bits,
 resets, threads 2 and 3, the second bank channel and its two-selections rule
-(both banks lie in channel A, and the bank rule already holds every request
-of thread 0 behind a late read), requests that read one register through both
+(both banks lie in channel A, and the bank rule already holds every request of
+thread 0 behind a late read), requests that read one register through both
 sources, operand values of disabled sources, and the latency from the top's
 FIFO to the partition, which the model shortens to one cycle. Because a return
 may be launched in any later cycle, every arrival time of the longer path is
 still covered. The top refills the tag queue one cycle after the tag becomes
-free. The pending state of each queue slot is looked up directly, so the
-kept flags that the design specification allows are not modelled. The age
-order decides which candidate is granted, which the checks above do not
-judge, so a fault that loses a tail's age is left to the bench, which
-compares the grant order with the reference model.
+free. The pending state of each queue slot is looked up directly, and the
+slots' pending flags are not modelled, since the design specification shows
+them equal to that lookup. The age order decides which candidate is granted,
+which the checks above do not judge, so a fault that loses a tail's age is
+left to the bench, which compares the grant order with the reference model.
 
 A request that is never granted is not caught as such, because the
 environment may hold back a writeback for any number of cycles, so a bounded

@@ -182,9 +182,10 @@ Every accepted request is first taken into the arrival register, so the issue
 inputs drive a single register. In the next cycle the arrival is a candidate
 if its thread's queue is empty, and otherwise it waits behind that queue. If it
 is not granted at the edge that ends that cycle, it moves into its thread's
-queue. Each thread has a queue of two entries, which hold the mapped indices
-with their predecoded bank and row fields, the enables and the send bit. A
-queue head stays in the check stage until it is granted.
+queue. Each thread has a queue of two entries, which hold the mapped indices,
+the enables, the send bit and a pending flag for each enabled register (see
+Scoreboard). The head also holds its source banks decoded. A queue head stays
+in the check stage until it is granted.
 
 ``issue_ready[t]`` is a register. It is high in a cycle when thread t holds at
 most one request in its queue and the arrival register together, no hold is in
@@ -220,7 +221,7 @@ The oldest candidate that may go is granted, and at most one request is
 granted per cycle.
 
 The write arbiter works beside the check and decides from registers, because
-the pending lookups, the age order and the arbiter's choice do not fit one
+the pending checks, the age order and the arbiter's choice do not fit one
 cycle one after the other. It keeps free the source banks of the reserved
 candidate, which is the oldest candidate that meets conditions 2 and 3 and is
 not marked as held. A queue head is marked as held when, in the cycle before,
@@ -328,34 +329,35 @@ writeback needs no tag. Write-after-read needs no check, since a later writer
 is written back only after its own operands have left, by which time the
 earlier read has taken its data.
 
-To keep the check to one cycle for all five candidates, the arrival register
-and every queue entry carry their three indices predecoded at the port, so each
-lookup is three levels of AND-OR with no wide fanout. The lookups of the
-candidates run side by side, and the grant selects among their results with
-the one-hot pick of the age order. The grant registers its destination, and the
-bit is set from that register one edge later. Until then every lookup compares
-its index with the registered destination, so a dependent request of the same
-thread that is checked in the next cycle still stalls. A clear that lands at
-the same edge as the delayed set comes from a writeback accepted at the grant
-edge and wins, which is the outcome an immediate set would have given one edge
-earlier.
+The grant registers its destination, and the bit is set from that register
+one edge later. Until then every candidate compares its indices with the
+registered destination, so a dependent request of the same thread that is
+checked in the next cycle still stalls. A clear that lands at the same edge as
+the delayed set comes from a writeback accepted at the grant edge and wins,
+which is the outcome an immediate set would have given one edge earlier.
 
-Instead of a lookup for each queue head, the partition may keep a pending flag
-for each enabled register of each queue slot. The flags then give the same
-outcome as a direct lookup, provided that:
+Only the arrival register looks the scoreboard up. Its three indices are
+predecoded at the port into select lines of bank and low row bits, so the
+lookup is three levels of AND-OR with no wide fanout. Every queue slot, head
+or tail, keeps a pending flag for each enabled register instead. At every edge
+a flag is set by the registered destination and cleared by a writeback or
+return clear of its register, with the clear winning, exactly as the
+scoreboard bit. A request that moves from the arrival register into its queue
+loads its flags from the arrival's lookup with the set and clears of that edge
+applied, and a tail that becomes the head brings its own flags, updated in the
+same way. A flag and the scoreboard bit of its register are therefore equal
+from the edge at which the flag is loaded, and a head's check has the outcome
+of a direct lookup in every cycle. The arrival register keeps its lookup,
+since loading flags at acceptance would put the lookup on the issue inputs.
 
-* a request that moves from the arrival register into its queue loads each
-  flag from the arrival's own lookup in that cycle, with the grant and the
-  clears of that edge applied;
-* at every edge each flag is set by a grant whose destination is its register
-  and cleared by a clear of its register, with the same precedence as the
-  scoreboard bit.
-
-A flag and the scoreboard bit of its register are equal when the flag is
-loaded and follow the same update at every edge after it, so they stay equal
-while the request waits. The arrival register always uses a direct lookup,
-since loading its flags at acceptance would put the lookup on the issue
-inputs.
+A head's pending check reads only its flags and the compare with the
+registered destination, so the pick among the heads does not wait for a
+lookup. The arrival register is the youngest candidate and is granted only
+when no head may go. Its grant therefore selects last, between its own fields
+and those of the granted head, in the read rows and banks, the registered
+request and the destination to be set. A lookup for each head used to lie in
+front of the grant, and the check cycle missed setup by 110.1 ps at SS in
+sign-off run p17.
 
 Sends and send tags
 -------------------
