@@ -90,8 +90,8 @@ Open, by class:
 
 ## RTL freeze
 
-The RTL is re-frozen at `13707df` for issue per thread. The changes since the
-first freeze (`4eb0a29`), each with its reason:
+The RTL is re-frozen at `43d001d`. The changes since the first freeze
+(`4eb0a29`), each with its reason:
 
 - `66fa2f5`: the MODE registers take no request from the AXI slave before its
   reset has reached it (sign-off's gate-level bench from all ones, design
@@ -105,10 +105,17 @@ first freeze (`4eb0a29`), each with its reason:
   so MODE and ERROR write responses come one `axi_clk` cycle later.
 - `13707df`: the issue queue heads load through a data enable instead of a
   clock gate, whose enable missed by 158 ps after the tree (run p11).
+- `43d001d`: every queue slot keeps a pending flag for each enabled register,
+  and only the arrival register looks the scoreboard up. The check cycle
+  missed setup by 110.1 ps at sign-off on run p17, 835 of its worst paths
+  starting at the heads' scoreboard lookups (design review row 36). The bench
+  results are unchanged, and placed timing moved from +3.9 to +27.9 ps with
+  48,490 instances against 58,813.
 
-The partition outline at 52% placed utilization for this RTL is a
-233 x 172 um die with a core inset by 2.16 um (228.7 x 167.7 um), measured at
-52.0% (run p11) and 51.8% (run p12). Later RTL changes need a reason from a
+The partition outline is a 233 x 172 um die with a core inset by 2.16 um
+(228.7 x 167.7 um), measured at 52.0% placed utilization (run p11) and
+51.8% (run p12) before `43d001d`, and at 49.8% after it (its first
+placement, the floorplan check's 52% +/- 3% passes). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Using the repository
