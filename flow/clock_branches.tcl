@@ -168,8 +168,9 @@ proc pull_port_registers {pins window radius} {
 # registers that drive them, with over 280 ps of slack after them. Registers
 # behind a clock gate and port registers keep their arrival, since the gated
 # branches are balanced and the port budgets hold the port registers to a
-# window.
-proc delay_capture_registers {margin step rounds} {
+# window. On a routed database the extracted parasitics are read again over
+# the estimate after each round.
+proc delay_capture_registers {margin step rounds {spef ""}} {
   set block [ord::get_db_block]
   set delay_cell BUFx4_ASAP7_75t_L
   set port_registers {}
@@ -236,6 +237,11 @@ proc delay_capture_registers {margin step rounds} {
       incr delayed [llength $loads]
     }
     estimate_parasitics -placement
+    if {$spef ne ""} {
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+      }
+    }
     incr total $delayed
     utl::info FLW 596 "useful skew round $round: $delayed registers on [llength $chosen] leaves delayed, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
   }

@@ -270,18 +270,15 @@ step_done "repair and legalization"
 
 # reroute touched nets
 set rerouted [destroy_changed_wires $block $before]
+incr rerouted [release_scan_enable_nets $block]
 utl::info FLW 569 "$rerouted nets lose their wires and are routed again"
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
 step_done "global route"
 
 set drc_report $::env(REPORTS_DIR)/6_kit_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {[file size $drc_report] > 0} {
+if {[route_eco $drc_report $::env(RESULTS_DIR)/6_1_fill.odb 5]} {
   utl::error FLW 570 "detailed routing left violations, listed in $drc_report"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 step_done "detailed route"
 
 # timing on the new routes

@@ -27,11 +27,18 @@ proc report_repair_state {stage} {
 # net signatures
 # A net keeps its wires when its pins, their cells and places are the same
 # after the repair. Every other net loses its wires and is routed again.
+# Threshold-voltage twins have the same outline, pins and metal, and differ
+# only in their implant layers, so a cell that changes flavour keeps its
+# wires and its place.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] _ASAP7_75t
+}
+
 proc net_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $terms]
 }
@@ -51,7 +58,7 @@ proc placed_masters {block} {
   set masters {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
+      dict set masters [$inst getName] [footprint [$inst getMaster]]
     }
   }
   return $masters
@@ -63,7 +70,7 @@ proc legalize_changed {block masters} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint [$inst getMaster]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -212,44 +219,108 @@ proc repair_clock_slew {limit} {
   return $resized
 }
 
-# detailed route of an ECO
-# The router can stop with DRT-1231 on a pin that has no access point, on a
-# net that the repair did not touch (two scan-enable pins of p17's partition,
-# 2.5 minutes into the first pass). The nets of each such cell, named in this
-# run's log, lose their wires and the router starts again.
-proc route_eco {drc_report attempts} {
-  set block [ord::get_db_block]
-  set log ""
-  if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
-    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  }
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-      return
+# scan-enable nets
+# Every stop of the router on a pin without an access point (DRT-1231) came
+# on a scan-enable pin whose net kept its wires (three of three on p17's
+# partition, each stop costing 7 to 20 minutes). The nets that reach a
+# scan-enable pin are therefore routed again with the changed ones.
+proc release_scan_enable_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    if {$attempt >= $attempts || ![file exists $log]} {
-      error $message
-    }
-    set file [open $log]
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set cleared 0
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+        break
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
+    }
+  }
+  return $count
+}
+
+# detailed route of an ECO
+# Each attempt runs in a session of its own on a copy of the database, and
+# routes, fills and connects the supply pins before it writes routed_db. The
+# router keeps the markers of an attempt that stopped with an error: p17's
+# second attempt in one session held 6,515 of them to its last pass, 82% in
+# the tiles of the first attempt's first batch, while its own count had
+# reached 0 at pass 8.
+proc route_eco {drc_report routed_db attempts} {
+  set block [ord::get_db_block]
+  set unrouted [file join $::env(OBJECTS_DIR) 6_0_unrouted.odb]
+  set script [file join $::env(OBJECTS_DIR) 6_0_route.tcl]
+  set file [open $script w]
+  puts $file [list read_db $unrouted]
+  puts $file [list detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  puts $file [list filler_placement $::env(FILL_CELLS)]
+  puts $file global_connect
+  puts $file [list write_db $routed_db]
+  close $file
+
+  set cleared_all 0
+  set stopped 0
+  for {set attempt 1} {1} {incr attempt} {
+    write_db $unrouted
+    set log [file join $::env(LOG_DIR) 6_0_route_$attempt.log]
+    set start [clock seconds]
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >& $log}]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    foreach line [regexp -all -inline -line {^.*(?:DRT-0199|DRT-1231|ERROR).*$} $text] {
+      puts $line
+    }
+    utl::info FLW 556 "detailed route attempt $attempt took [expr {[clock seconds] - $start}] s, log $log"
+
+    # unreachable pins
+    # The router can stop with DRT-1231 on a pin that has no access point, on
+    # a net that the repair did not touch (two scan-enable pins of p17's
+    # partition, 2.5 minutes into the first pass). The nets of each such cell
+    # lose their wires and the next attempt routes them.
+    if {$failed} {
+      set cleared 0
+      foreach {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
         }
       }
+      incr stopped
+      if {!$cleared || $stopped >= $attempts} {
+        utl::error FLW 598 "detailed route attempt $attempt failed, see $log"
+      }
+      utl::warn FLW 555 "detailed route attempt $attempt stopped on unreachable pins; $cleared nets of their cells lose their wires"
+      continue
     }
-    if {!$cleared} {
-      error $message
+
+    set file [open $drc_report]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+    if {!$violations || $cleared_all} {
+      return $violations
     }
-    utl::warn FLW 555 "detailed route attempt $attempt stopped ($message); $cleared nets of cells with unreachable pins lose their wires"
+
+    # Kept wires that the router cannot clear in its passes are given up, and
+    # every signal net is routed again from its guides. That took 50 minutes on
+    # the partition at 10 threads.
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    set cleared_all 1
+    utl::warn FLW 558 "$violations violations left around kept wires; all $cleared signal nets lose their wires and are routed again"
   }
 }

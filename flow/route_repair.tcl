@@ -54,6 +54,7 @@ utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $p
 foreach pass {1 2} {
   repair_clock_slew 60
 }
+utl::info FLW 557 "[delay_capture_registers 30 25 3 $::env(OBJECTS_DIR)/6_0_routed.spef] registers clocked later"
 swap_to_slvt 30 33
 
 # The swaps leave the nets around them flagged for a new estimate, which stops
@@ -101,24 +102,21 @@ if {[file exists $base_drc]} {
     }
   }
 }
+incr rerouted [release_scan_enable_nets $block]
 utl::info FLW 551 "$rerouted nets lose their wires and are routed again"
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
 
 # detailed route, filler and supply pins
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-route_eco $drc_report 3
 # Violations that the router leaves are reported and the database is still
 # written, so that sign-off's routing check judges them. On the top (run t22)
 # the router held 34 violations at the partitions' edges through its passes,
 # which would have stopped the stage here and lost its repair.
-if {[file size $drc_report] > 0} {
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set repaired_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {[route_eco $drc_report $repaired_db 5]} {
   utl::warn FLW 552 "detailed routing left violations, listed in $drc_report"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 # timing on the new routes
-set repaired_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_db $repaired_db
 extract_routed $repaired_db $::env(OBJECTS_DIR)/6_0_repaired.spef
 report_repair_state "repaired"
