@@ -64,6 +64,24 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_routed.spef
 }
+
+# port budgets on the changed tree
+# The constraints count the port budgets from the register clocked nearest the
+# tree's mean, chosen when they are read, and the clock steps above move both.
+# Read only at load, p17's stage ended at -2.7 ps of hold where a new session
+# on its database read -15.0 ps on the write-data port registers, so the port
+# delays are dropped and the constraints read again before repair and before
+# the last report.
+proc read_port_budgets {} {
+  if {![info exists ::level_constraints]} {
+    utl::warn FLW 599 "no level constraints named; port budgets stay on the tree as loaded"
+    return
+  }
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  source $::level_constraints
+}
+read_port_budgets
 report_repair_state "balanced"
 
 # repair
@@ -119,4 +137,5 @@ if {[route_eco $drc_report $repaired_db 5]} {
 
 # timing on the new routes
 extract_routed $repaired_db $::env(OBJECTS_DIR)/6_0_repaired.spef
+read_port_budgets
 report_repair_state "repaired"
