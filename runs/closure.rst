@@ -478,6 +478,162 @@ database. The next try destroys every signal wire and routes again from the
 incremental global route, the form that ``signoff help closing`` (asap7)
 reports as routed in 20 minutes with slack within 7 ps on another block.
 
+The repair stage on p17 again: a clean route
+--------------------------------------------
+
+The 6,515 violations were not the kept wires. The first attempt had printed
+"Completing 30% with 6515 violations" before it stopped with DRT-1231, and
+the second attempt ran in the same session: its own count went 25,593,
+8,328, 7,559, 6,579, 6,529, 6,516 and then stayed at 6,515, and 5,340 of the
+6,515 report boxes lie in the tiles of the first attempt's first batch. They
+were that attempt's markers. At ``6b19ed3`` each router attempt runs in a
+session of its own on a copy of the database, a swap between threshold-
+voltage twins (same footprint and pins) no longer costs a net its wires, and
+the nets that reach a scan-enable pin are routed again with the changed
+ones, since every DRT-1231 stop (three of three) came on such a pin with
+kept wires. If an attempt ends with violations, every signal wire is
+destroyed and the nets are routed again from their guides; that did not
+happen here.
+
+On p17's base database (run with the route changes but before the
+scan-enable release, so the router still stopped twice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (p17 repair stage)
+     - After
+   * - Nets that lost their wires
+     - 4,384
+     - 957
+   * - Router attempts
+     - 2, the second in the same session
+     - 3: DRT-1231 after 452 s and after 1,227 s, then 18,579 to 0
+       violations in eight passes (1,801 s, 14.1 GB)
+   * - Router violations at the end
+     - 6,515 (no database)
+     - 0
+   * - Setup WNS, extracted, after the stage
+     - (none)
+     - -96.6 ps (TNS -52.4 ns)
+   * - Hold WNS, extracted, after the stage
+     - (none)
+     - -2.7 ps in the stage; -15.0 ps in a new session on the same database
+       and parasitics (``u_write_buffer.g_entry[0].u_data.data_out``), not
+       explained
+
+The stage took 1 h 24 min, 28 minutes of it in the two stopped attempts. Five
+slew violators are left at SS (worst ``u_read_crossbar.slot_data[633]`` at
+432.9 ps). The repair ran with the raised layer capacitance of ``b47f09f``
+for the new nets and reached -86.1 ps where p17's first run had reached
+-68.8 ps on the platform's values.
+
+A sign-off run of the timing, clock and electrical checks on the stage's
+database (``signoff run signoff/grf_partition.toml -D variant=p17eco --only
+slack,clocks,electrical``, 27 minutes at four jobs) read::
+
+  OPEN  slack        29 of 36 items passed
+        fail setup/func/SS: -0.096616 ns (at least 0), u_issue_queue.candidate_src1_bank[32]$_DFF_P_/QN to u_write_buffer.write_data[59]$_DFF_P_/D; 1437 of 17040 endpoints miss, by 52.19 ns in all
+        fail hold/func/FF: -0.014854 ns (at least 0), wb_data[196] to u_write_buffer.g_entry[0].u_data.data_out[196]$_DFF_P_/D; 96 of 17040 endpoints miss, by 0.5121 ns in all
+  OPEN  clocks       8 of 10 items passed
+        fail slew/func/TT: 125.7 ps (at most 60), u_write_buffer.g_entry[0].u_data.data_out[156]$_DFF_P_/CLK; 2 of 7462 pins over
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 5 pins over; worst u_read_crossbar.slot_data[633]$_DFF_P_/D 0.4329 ns (at most 0.32)
+
+Against p17's base database, the port-register skew now passes (71.5 ps and
+13 registers over before), the clock slew over 60 ps fell from 18 pins to 2,
+slew from 21 pins to 5, and setup from -110.1 to -96.6 ps. Hold stays at
+-11.6 ps at SS and -14.9 ps at FF on the write-data port registers of entry 0.
+The hold path shows the cause of the stage's own -2.7 ps: the port budgets
+count from the register nearest the mean clock arrival, which the
+constraints choose when they are read, and the stage read them only at load,
+before its clock steps moved the mean. At sign-off that register was
+``u_write_buffer.g_entry[1].u_data.data_out[21]`` at 222.9 ps (FF), entry 0's
+register sat 34.7 ps after it, and the port path had 30 ps. The stage now
+drops the port delays and reads the constraints again after its clock steps
+and before its last report (``c3a6836``).
+
+Run p19: the raised layer capacitance on p17's RTL
+--------------------------------------------------
+
+p19 placed p17's RTL again with the M2 to M6 capacitance raised by 15% in
+placement and global routing (``b47f09f``). The useful-skew step after the
+tree delayed no register there: its pin lookup did not match bracketed
+register names, which the same commit fixes. On p17's tree database the
+corrected step delayed 139 registers and moved TNS from -76.2 to -73.8 ns,
+with WNS unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - p17 (platform values)
+     - p19 (raised by 15%)
+   * - Placement repair, final WNS
+     - +9.2 ps
+     - +3.9 ps (50 ps margin not reached, 1,518 endpoints under it)
+   * - Tree, WNS and TNS
+     - -40.2 ps, -16.0 ns
+     - -39.5 ps, -18.8 ns; 1,727 hold buffers
+   * - SLVT swap before global routing
+     - 3,651 cells (18.4%)
+     - 3,129 cells (17.3%), -45.4 ps
+   * - Global route, before and during repair
+     - -96.7 ps, then -52.5 ps after repair
+     - -124.1 ps (a crossbar slew), -40.1 ps after 80 passes
+
+The same WNS as p17 now stands on estimates that match the extracted routes,
+where p17's stood 33 ps above them. p19 was stopped in its global-route
+repair once the pending flags (below) had placed, since its RTL was then
+superseded.
+
+The check cycle in the RTL: pending flags
+-----------------------------------------
+
+Of the 1,533 endpoints under 30 ps in p17's extracted timing, 835 had their
+worst path from a head's predecoded select register through the scoreboard
+lookup (about 440 ps) and the grant (about 240 ps), and 664 from the arrival
+register's bank bits through the write-bank conflict and the reservation
+into the write buffer. The heads' select registers were also the loop's
+endpoints (-81 to -93 ps), so clock skew could not help there. ``43d001d``
+gives every queue slot a pending flag for each enabled register, updated
+with the scoreboard bit at every edge and loaded from the arrival's own
+lookup or the tail's flags, as the specification's "Scoreboard" section
+allows; only the arrival register still looks the scoreboard up, and its
+grant is the last choice. The bench's twelve runs pass with unchanged
+figures, sign-off's design, bench, coverage and mutant checks pass (mutants
+29 of 30 and 19 of 20 control, the same two survivors in the write arbiter
+as before), and a side-by-side simulation of the old and new partitions over
+24 million cycles of random traffic matched in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed figure
+     - p19 (``5e9b691``)
+     - ``43d001d``
+   * - Cells after synthesis
+     - 45,573
+     - 38,097
+   * - Placement repair, WNS before and after
+     - -218.8 ps, +3.9 ps
+     - -167.8 ps, +27.9 ps
+   * - Endpoints under the repair's 50 ps margin
+     - 1,518
+     - 445
+   * - Instances after repair_design
+     - 58,813
+     - 48,490
+   * - Placed utilization
+     - 53.1%
+     - 49.8%
+
+The new worst check-cycle path at placement (+31.8 ps with the raised
+estimate) starts at a head's source-bank register and runs through the
+write-bank compare, the reservation, the conflict and the grant into a
+bank's read address: the reservation family of p17's second group.
+
 Trial p18abc: ABC's delay-mapping script
 ----------------------------------------
 
