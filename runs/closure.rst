@@ -662,6 +662,66 @@ floorplan in a scratch work area:
 Placement repair ended at -93.8 ps with 2,309 endpoints failing, and the
 placed timing report read -45.5 ps. The default script stays.
 
+Run p20: the pending flags through global routing
+-------------------------------------------------
+
+p20 took ``43d001d`` through the flow at ``c3a6836`` (placement from the
+RTL's first placement above). It was stopped in detailed routing when its
+machine was shut down, and its work area was lost with it, so the figures
+below come from the flow's logs as they were read during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - p19 (``5e9b691``)
+     - p20 (``43d001d``)
+   * - Tree, WNS and TNS
+     - -39.5 ps, -18.8 ns
+     - -28.7 ps, -3.5 ns; 114 registers clocked later by the useful-skew
+       step, 56 port registers moved, 1,735 hold buffers
+   * - SLVT swap before global routing
+     - 3,129 cells (17.3%)
+     - 3,100 cells (17.2% of 46,598)
+   * - Global route, before repair
+     - -124.1 ps
+     - -124.0 ps on the read crossbar's ``slot_data`` (TNS -3.0 ns, 313
+       endpoints)
+   * - Global route, after repair
+     - -40.1 ps after 80 passes (stopped)
+     - -37.5 ps (TNS -0.78 ns, 75 endpoints) on
+       ``u_return_buffer.entry_data[814]``; -5.9 ps had been reached at
+       pass 140
+   * - Hold after repair
+     - (not reached)
+     - -69.7 ps on the scan input of
+       ``u_write_buffer.g_entry[2].u_data.data_out[81]`` (61 hold buffers,
+       repair reported it could not fix it)
+
+Global routing left 46 overflowing edges and the stage took 60 minutes.
+The check cycle no longer sets the worst paths: before repair they ran
+through the read crossbar, and a timing run with placement parasitics on
+the global-routed database read -73.0 ps from ``slot_bypass_b[2]`` to
+``slot_data[645]`` through two wire-repair buffers of 80 to 98 ps each, that
+is, crossbar nets that global routing led far round. After the flow's last
+incremental global route, its own metric read -197.6 ps, which was not
+explained before the work area was lost. Run p21 repeats p20 from synthesis
+on a new machine.
+
+Run t22b: partition crossings on M7
+-----------------------------------
+
+t22's tree database (with p16b's views) was routed again with ``dd2233f``,
+which gives every net that global routing sends across a partition a guide
+on M7 over it. Global-route timing was unchanged (setup -54.7 ps on
+``scan_out[7]``, hold -12.4 ps). The router took 44 minutes at four threads
+and ended after 60 passes with 2 violations, both on the net of
+``g_eu_reset[3].u_reset`` at the northeast keep-out, where the strip between
+EU3's top edge and the die's north edge is closed 64 nm above EU3 by the
+keep-out's blockage. The synchronizer had been placed in the area above EU3
+west of the keep-out, which that strip cuts off from the east side. The
+floorplan now blocks placement in that area.
+
 .. figure:: pictures/grf_partition_p16b_routed.png
 
    Run p16b routed: the banks in two rows of four on the south side, the
