@@ -1,13 +1,15 @@
 source [file join [file dirname [info script]] read_constraints.tcl]
 
 # upper layers
-# Over the banks only M5 and M6 are free, and the platform holds back a
-# quarter of each layer. Global routing then led the crossbar's and the write
-# data's nets round the macro columns: 100 um nets drew 36 fF and 180 ps (run
-# p15, -286 ps before repair). The router needs little of M5 and M6 for pin
-# access, so they keep 15%.
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+# Over the banks only M5 and M6 are free, between the supply straps. With any
+# share of them held back, global routing sent the read crossbar's nets
+# between the two bank channels up into the logic band and back, and the bank
+# read nets round the banks' corners. On p21's placement, holding back 15%
+# gave 31 overflowing edges and crossbar routes 14% over their Steiner length,
+# with single nets at 2.9 times; holding back none gave no overflow and 3%,
+# and the worst crossbar slack before repair went from -60 to +105 ps.
+set_global_routing_layer_adjustment M5 0
+set_global_routing_layer_adjustment M6 0
 
 # The flow's incremental routes after repair stop on any overflow that is left.
 # The remaining overflow goes to the detailed router, which has the 25% that
