@@ -101,6 +101,23 @@ proc destroy_changed_wires {block before} {
   return $count
 }
 
+# a buffer taken out of a routed net
+proc bypass_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # gated branches on routed parasitics
 # A branch behind a clock gate was balanced on the placement estimate after
 # the tree, and its routed wires came out faster: the write buffer's gated
@@ -155,7 +172,10 @@ proc balance_gated_branches {tolerance} {
       if {![llength $stages]} {
         break
       }
-      remove_buffers [lindex $stages 0]
+      # remove_buffers merges the two nets' global routes, which stops on
+      # the routed database (GRT-0703, runs p21 and p22), so the loads move
+      # to the input net by hand and that net is routed again.
+      bypass_buffer [$block findInst [lindex $stages 0]]
       set arrival [clock_arrival $pins]
       incr removed
     }
