@@ -95,10 +95,18 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# rows inside the keep-out are shortened to its west edge
+# rows above EU3
+# Rows above EU3 end at its west edge, so that nothing is placed between EU3
+# and the north edge, the keep-out included. The keep-out closes that area off
+# from the east strip, and a reset synchronizer placed there had to reach its
+# ready gates round EU3, where the router left shorts (run t22). A placement
+# blockage alone left tap cells in those rows, and detailed placement failed
+# its check on them (run t23).
+set eu3_top [expr {round(($eu3_y + $partition_height) * $dbu)}]
+set row_end [expr {round($east_x * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1} {
+  if {[$box yMax] <= $eu3_top || [$box xMax] <= $row_end} {
     continue
   }
   set name [$row getName]
@@ -106,7 +114,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {($x1 - [lindex $origin 0]) / $spacing}]
+  set sites [expr {($row_end - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
 }

@@ -104,14 +104,38 @@ proc reroute_partition_crossings {} {
     lappend inner [list [expr {$x1 + $inset}] [expr {$y1 + $inset}] [expr {$x2 - $inset}] [expr {$y2 - $inset}]]
   }
 
+  # EU3 stands 64 nm under the keep-out, and global routing still sent EU3's
+  # reset net along that gap to the east strip, where the router left it in
+  # shorts (runs t22 and t23). A net in the gap is led round EU3 instead, so
+  # its branches may lie as far from their pins as EU3 is tall.
+  set gaps {}
+  set reach 40
+  foreach keepout $trunk_blocks {
+    lassign $keepout kx1 ky1 kx2 ky2
+    foreach box $partitions {
+      lassign $box x1 y1 x2 y2
+      if {$y2 <= $ky1 && $ky1 - $y2 < $inset && $x2 > $kx1 && $x1 < $kx2} {
+        lappend gaps [list [expr {max($x1, $kx1)}] [expr {$y2 - 1}] [expr {min($x2, $kx2)}] [expr {$ky1 + 1}]]
+        set reach [expr {max($reach, [gcell_index $rows $y2] - [gcell_index $rows $y1] + 2)}]
+      }
+    }
+  }
+
   set crossing {}
+  set round {}
   foreach net [$block getNets] {
     foreach guide [$net getGuides] {
       if {[[$guide getLayer] getRoutingLevel] > 6} {
         continue
       }
       set box [$guide getBox]
-      if {[overlaps_any [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $inner]} {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[overlaps_any $rect $gaps]} {
+        lappend crossing $net
+        dict set round [$net getName] 1
+        break
+      }
+      if {[overlaps_any $rect $inner]} {
         lappend crossing $net
         break
       }
@@ -162,7 +186,8 @@ proc reroute_partition_crossings {} {
         lassign [gcell_span $columns $first $last [$die xMax]] bx1 bx2
         lassign [gcell_span $columns $column $column [$die xMax]] sx1 sx2
         set found ""
-        for {set step 0} {$step <= 40 && $found eq ""} {incr step} {
+        set limit [expr {[dict exists $round [$net getName]] ? $reach : 40}]
+        for {set step 0} {$step <= $limit && $found eq ""} {incr step} {
           foreach branch [list [expr {$row - $step}] [expr {$row + $step}]] {
             if {$branch < 0 || $branch > $last_row} {
               continue
