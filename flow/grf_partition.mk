@@ -85,7 +85,10 @@ check-floorplan-partition:
 	$(PARTITION_ORFS) run RUN_SCRIPT=tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # A scripted stage on the routed database, then the final report and GDS of
-# the changed copy (variant eco).
+# the changed copy (variant eco). The stage runs twice: its new routes moved
+# clock arrivals enough to leave three write-data port registers 8 ps short
+# of hold at sign-off (run p22), and the second round repairs them on the new
+# routes' parasitics.
 PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
 PARTITION_ECO_STAMP = $(PARTITION_ECO)/eco.$(shell cat flow/grf_partition/eco.tcl flow/route_repair.tcl flow/route_procs.tcl flow/clock_branches.tcl flow/vt_swap.tcl | sha1sum | cut -c1-16)
@@ -97,6 +100,8 @@ $(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
 	cp $(PARTITION_BASE)/6_1_fill.odb $(PARTITION_BASE)/6_1_fill.sdc $(PARTITION_ECO)/
 	cp $(PARTITION_WORK)/reports/asap7/grf_partition/base/5_route_drc.rpt $(PARTITION_ECO)/
 	$(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(PARTITION_WORK)/reports/asap7/grf_partition/eco/6_0_eco_drc.rpt $(PARTITION_ECO)/5_route_drc.rpt
+	$(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2
 	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
 	$(PARTITION_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
