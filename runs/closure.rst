@@ -722,6 +722,292 @@ keep-out's blockage. The synchronizer had been placed in the area above EU3
 west of the keep-out, which that strip cuts off from the east side. The
 floorplan now blocks placement in that area.
 
+Runs p21 and p22: the M5 and M6 reserve
+---------------------------------------
+
+p21 repeated p20 from synthesis on a new machine at ``bacdbe4`` and gave the
+same figures at every stage up to global routing: 38,097 cells after
+synthesis, +27.9 ps after placement repair (445 endpoints under its 50 ps
+margin), -28.7 ps after the tree with 1,735 hold buffers, 3,100 cells moved
+to SLVT. Its global route overflowed on 46 edges and read -124.0 ps before
+repair, on the read crossbar.
+
+The crossbar's routes were measured on a copy of p21's placed database,
+routed with the flow's settings and a gcell dump of each layer. The 12,126
+crossbar nets ran 14% over their Steiner length (42.2 mm in all), 329 of
+them over 1.5 times. The worst ran from one bank channel to the other by way
+of the logic band above the banks, for example a bypass select net of 270.7
+um for a 92.9 um span, and bank 0's read nets went round the bank's corner
+along the partition's edge. For 28 of the 30 worst, a straight route had
+free capacity in every gcell it crossed. Over the banks only M5 and M6 are
+free, the supply straps take part of them, and the 15% held back on both
+layers made the crossing dearer than the way round. One setting was changed
+at a time on the same copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 and M6 held back
+     - Overflowing edges
+     - Wire length (um)
+     - Crossbar nets over 1.5 times
+     - Worst crossbar slack, no repair (ps)
+   * - 15% each (flow)
+     - 31
+     - 897,098
+     - 329
+     - -59.9
+   * - 5% each
+     - 2
+     - 847,787
+     - 193
+     - +59.0
+   * - M5 15%, M6 none
+     - 1
+     - 848,875
+     - 179
+     - +116.6
+   * - M5 none, M6 15%
+     - 0
+     - 844,314
+     - 179
+     - +68.8
+   * - None
+     - 0
+     - 813,159
+     - 30
+     - +105.1
+
+Layer-assignment by resistance made no difference to the routes. p22 takes
+p21's tree database through global routing with nothing held back on M5 and
+M6 (``37c5db5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - p21 (15% held back)
+     - p22 (none)
+   * - Overflowing edges
+     - 46
+     - 0
+   * - Wire length
+     - 925,845 um
+     - 842,943 um
+   * - Setup before repair
+     - -124.0 ps, 313 endpoints
+     - -13.7 ps, 65 endpoints
+   * - Setup after repair
+     - -37.5 ps (75 endpoints), -197.6 ps after the flow's last
+       incremental routes
+     - +2.2 ps
+   * - Hold before and after repair
+     - -107.1 ps on 858 endpoints, -69.7 ps left (61 buffers)
+     - -12.7 ps on 270 endpoints, +2.3 ps (195 buffers)
+   * - Stage time
+     - 64 minutes (12 threads)
+     - 31 minutes (8 threads)
+
+p21's hold misses were on the write buffer's entry 2. A global route of the
+tree database in a separate session put that gated branch 87 ps later than
+the placement estimate at the fast corner, 63 ps of it at the buffer that
+drives the gated branches' root.
+
+Run p22: detailed routing and the repair stage
+----------------------------------------------
+
+p22's detailed route ended with no violations after 25 passes (37 minutes at
+eight threads, 13.6 GB). On the extracted routes it read +22.3 ps of setup
+and -32.6 ps of hold, where p21, routed with the reserve, read -151.8 ps and
+-68.4 ps.
+
+The repair stage stopped on p21 and on p22's first try at its first step,
+the gated branches: taking out a late branch's delay buffer with
+``remove_buffers`` merges two routed nets inside the incremental global
+route, which then ends with::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+At ``915c407`` the loads move to the buffer's input net by hand, and that net
+loses its wires and is routed again. The stage then ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - Routed, extracted
+     - +22.3
+     - -32.6
+   * - Three of the write buffer's four gated branches 23 to 31 ps late, one
+       delay buffer out of each; 33 port registers moved; one leaf buffer
+       sized up for clock slew; 11 cells to SLVT (17.3% of 46,858)
+     - +24.8
+     - -21.8
+   * - Repair: 4 slew buffers, 9 cells resized, 79 hold buffers
+     - (estimate)
+     - (estimate)
+   * - New route of 2,302 nets, extracted, port budgets read again
+     - +28.1
+     - -8.5
+
+The router stopped twice with DRT-1231, on the D pins of
+``u_return_buffer.entry_data[678]`` and
+``u_write_buffer.g_entry[2].u_data.data_out[90]`` (595 s and 650 s), and each
+time the nets of that cell lost their wires. Its third attempt went from
+8,072 violations to none in seven passes (850 s). The stage took 49 minutes.
+Each stop came on a new pin, so the cells that block a pin are more likely
+its neighbours than the cell itself.
+
+Run p22: sign-off after the first round
+---------------------------------------
+
+A whole sign-off run took the stage's database (``signoff run -j 4 --record
+signoff/grf_partition.toml``, 41 minutes beside two other runs). Every check
+ran, and all but three passed, among them setup at every corner, DRC, LVS,
+routing, IR (0.38%), power (100.2 mW), port-register skew (35.1 ps), the
+bench at gate level, equivalence, crossings, coverage and mutants::
+
+  FAIL  electrical   13 of 14 items passed, 546 s
+        fail pending/*: nothing fails under the pending row grf_partition:electrical: remove the row
+  OPEN  slack        30 of 36 items passed, 546 s
+        fail hold/func/SS: -0.008024 ns (at least 0), wb_data[196] to u_write_buffer.g_entry[3].u_data.data_out[196]$_DFF_P_/D; 3 of 16320 endpoints miss, by 0.01997 ns in all
+        fail hold/func/TT: -0.001922 ns (at least 0), wb_data[196] to u_write_buffer.g_entry[3].u_data.data_out[196]$_DFF_P_/D; 1 of 16320 endpoints miss, by 0.001922 ns in all
+        fail hold/func/FF: -0.00176 ns (at least 0), wb_data[196] to u_write_buffer.g_entry[3].u_data.data_out[196]$_DFF_P_/D; 3 of 16320 endpoints miss, by 0.003975 ns in all
+  OPEN  clocks       8 of 10 items passed, 2452 s
+        fail slew/func/TT: 107.34 ps (at most 60), u_write_buffer.g_entry[2].u_data.data_out[41]$_DFF_P_/CLK; 25 of 7102 pins over
+  SIGNOFF FAIL grf_partition (not signed off): 24 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup was +28.7 ps at SS, +124.5 ps at TT and +170.3 ps at FF. The hold
+misses sit on the write buffer's entry 3, the one gated branch that the stage
+left as it was (399 ps against a mean of 388 ps, inside its 15 ps
+tolerance). The clock slew misses are on leaves of the write buffer's
+branches that took port registers moved by the stage. The project's own
+checks on the same database: the scan chains shift (4 chains, 7,102 flops),
+SLVT is 16.9% of 47,902 cells with no SLVT scan flop, and every port group's
+clock arrival lies within 50 ps of the mean at SS and FF (widest the write
+data inputs, +35.1 ps).
+
+The stage was then run a second time on its own output (variant eco2, the
+same script, 411 nets routed again, 45 hold buffers): its extraction read
++27.8 ps of setup and +4.6 ps of hold, and the router finished its first
+attempt with no violations (1,032 s). ``make partition-eco`` now runs both
+rounds in one variant.
+
+A whole sign-off run on the second round's database (``signoff run -j 8
+--record -D variant=eco2 --out build/signoff/grf_partition_eco2``, 25
+minutes) passed every check but one::
+
+  PASS  electrical   13 of 13 items passed, 194 s
+  PASS  slack        36 of 36 items passed, 195 s
+  OPEN  clocks       8 of 10 items passed, 1466 s
+        fail slew/func/TT: 107.32 ps (at most 60), u_write_buffer.g_entry[2].u_data.data_out[41]$_DFF_P_/CLK; 19 of 7102 pins over
+  SIGNOFF OPEN grf_partition (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First round (variant eco)
+     - Second round (variant eco2)
+   * - Setup at SS, TT and FF (ps)
+     - +28.7, +124.5, +170.3
+     - +27.8, +124.8, +170.0
+   * - Hold at SS, TT and FF (ps)
+     - -8.0, -1.9, -1.8
+     - +6.7, +10.6, +4.6
+   * - Register clock pins over 60 ps at TT
+     - 25 (107.3 ps)
+     - 19 (107.3 ps)
+   * - Port-register skew at SS
+     - 35.1 ps
+     - 35.1 ps
+   * - Static IR drop
+     - 0.38%
+     - 0.38%
+   * - Placed standard cells
+     - 47,902
+     - 47,962
+   * - Verdict
+     - FAIL (a stale pending row), slack and clocks open
+     - OPEN, clocks alone
+
+An earlier start of the same run, begun before the stale pending rows were
+removed, failed on them at its slack and electrical checks and was stopped.
+
+Kit update on p22's first-round database
+----------------------------------------
+
+``make partition-kit`` ran the kit update's stage on the first round's
+database (variant eco) as the frozen design, with the raised layer values in
+the stage's own timing and the raised extraction rules for its parasitics.
+The make run was stopped by mistake after the stage had written its database,
+so its final report and GDS were made by the recipe's last line by hand, and
+its stamp is not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit update
+   * - Banned instances swapped
+     - 0 (the frozen netlist holds none, since the flow bars every cell
+       below x1 drive and keeps every flop LVT)
+   * - Repair
+     - 42 cells added, 10 resized, none removed
+   * - Nets routed again
+     - 379, one router attempt with no violations (1,086 s)
+   * - Setup and hold at SS, raised capacitance
+     - +3.8 ps, +12.7 ps
+   * - Setup and hold at FF, raised capacitance
+     - +153.5 ps, +5.8 ps
+
+The banned-cell check finds none of the 47,952 instances of the kit
+netlist banned, and none of the 47,970 of the second round's netlist, and it
+fails on its bad input (one banned cell of two). A sign-off run of the kit
+configuration (``signoff/grf_partition_eco.toml``, extracted with the raised
+rules) failed at its slack check with three write-data port registers of
+entry 3 short of hold at SS, the same registers as the frozen database's::
+
+  FAIL  slack        34 of 36 items passed, 407 s
+        fail hold/func/SS: -0.003701 ns (at least 0), wb_data[250] to u_write_buffer.g_entry[3].u_data.data_out[250]$_DFF_P_/D; 3 of 16320 endpoints miss, by 0.004661 ns in all
+
+The kit update has still to run on the second round's database.
+
+.. figure:: pictures/grf_partition_p22_routed.png
+
+   Run p22 after the repair stage (variant eco).
+
+Runs t23 and t24: the top at the keep-out and under EU1
+-------------------------------------------------------
+
+t23 tried the top's keep-out fix on views of p21's tree database (views of
+the placed partition carry its whole ideal clock net on the clock pin, 3,023
+fF, and the top's tree then put the partitions' registers 16 ns late, so
+those views serve the floorplan only). A placement blockage over the area
+above EU3 left tap cells in its rows, and detailed placement failed its
+check (DPL-0033), so the rows above EU3 now end at its west edge. Global
+routing still sent EU3's reset net through the 64 nm gap between EU3 and the
+keep-out; zeroing that gap's capacity only turned the route into overflow.
+The crossing step therefore treats a guide in the gap as a partition
+crossing and leads the net round EU3. On t23's global route that moved the
+one net, and the router's passes ended 12,646, 757, 523, 138, 78 and 71
+with none of them at the keep-out.
+
+t24 took the top through the flow on p22's routed views (base variant) at
+``7fd91b3``'s top scripts, at four threads. The tree met setup (+14.0 ps)
+and hold with 3,105 hold buffers. Global routing overflowed on 4,208 edges,
+most of them in the strip under EU1, and after repair read -34.8 ps on
+``u_partition1/wb_thread[1]`` with 3,758 more hold buffers (50 minutes). The
+router's passes read 13,213, 630, 498, 141, 88, 70 and 70. Of the 70, 64 lie
+over and beside staging macro 2 (x 160 to 180 um, y 0 to 40 um) on M4 to M6,
+and 6 where the tree leaf ``clknet_5_1__leaf_clk_regs`` meets the west
+partitions' edges. Each staging macro is 28 um tall in a strip of 28.5 um, so
+it blocks M1 to M4 across the strip, and the send-return unit's logic and
+hold buffers gather round macro 2. The route was still running when these
+records were written.
+
 .. figure:: pictures/grf_partition_p16b_routed.png
 
    Run p16b routed: the banks in two rows of four on the south side, the

@@ -652,11 +652,186 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - not routed
      - 50,256 after synthesis
      - not measured
+   * - p17eco
+     - ``grf_partition``
+     - ``6b19ed3`` without its scan-enable step
+     - repair stage on p17, sign-off of slack, clocks and electrical
+     - -96.6
+     - -52.19
+     - -14.9 (FF)
+     - 63 edges
+     - 0
+     - not measured
+     - not measured
+   * - p19
+     - ``grf_partition``
+     - ``b47f09f``
+     - tree, hold repaired (raised layer capacitance)
+     - -39.5
+     - -18.8
+     - +10.0
+     - not routed
+     - not routed
+     - not measured
+     - 53.1% placed
+   * - p19
+     - ``grf_partition``
+     - ``b47f09f``
+     - global route, repair stopped after 80 passes
+     - -40.1
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - not measured
+   * - p20
+     - ``grf_partition``
+     - ``c3a6836``, RTL ``43d001d``
+     - tree, hold repaired
+     - -28.7
+     - -3.5
+     - +10.0
+     - not routed
+     - not routed
+     - 48,490 placed
+     - 49.8% placed
+   * - p20
+     - ``grf_partition``
+     - ``c3a6836``
+     - global route, repair capped at 150 passes
+     - -37.5
+     - -0.78
+     - -69.7
+     - 46 edges
+     - not routed
+     - not measured
+     - not measured
+   * - t22b
+     - ``bergamot_grf``
+     - ``dd2233f``
+     - t22 routed again, crossings on M7 (4 threads)
+     - -54.7 (global route)
+     - -0.07
+     - -12.4
+     - not measured
+     - 2
+     - not measured
+     - not measured
+   * - p21
+     - ``grf_partition``
+     - ``bacdbe4``
+     - global route (p20 repeated)
+     - -37.5
+     - -0.78
+     - -69.7
+     - 46 edges
+     - not routed
+     - not measured
+     - not measured
+   * - p21
+     - ``grf_partition``
+     - ``bacdbe4``
+     - routed (12 threads), extracted in the repair stage
+     - -151.8
+     - -4.91
+     - -68.4
+     - 46 edges
+     - 0
+     - not measured
+     - not measured
+   * - p22
+     - ``grf_partition``
+     - ``37c5db5``
+     - global route, nothing held back on M5 and M6
+     - +2.2
+     - 0
+     - +2.3
+     - 0
+     - not routed
+     - not measured
+     - not measured
+   * - p22
+     - ``grf_partition``
+     - ``37c5db5``
+     - routed (8 threads), extracted in the repair stage
+     - +22.3
+     - 0
+     - -32.6
+     - 0
+     - 0
+     - not measured
+     - not measured
+   * - p22
+     - ``grf_partition``
+     - ``915c407``
+     - repair stage, its own extraction
+     - +28.1
+     - 0
+     - -8.5
+     - 0
+     - 0
+     - 46,858 before repair
+     - not measured
+   * - p22
+     - ``grf_partition``
+     - ``915c407``
+     - repair stage, first round, whole sign-off run
+     - +28.7
+     - 0
+     - -8.0
+     - 0
+     - 0
+     - 47,902
+     - 50.9%
+   * - p22
+     - ``grf_partition``
+     - ``f784033``
+     - repair stage, second round (variant eco2), whole sign-off run
+     - +27.8
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 47,962
+     - 50.9%
+   * - p22kit
+     - ``grf_partition``
+     - ``f784033``
+     - kit update on the first round, raised capacitance, stage report
+     - +3.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 47,952
+     - not measured
+   * - t24
+     - ``bergamot_grf``
+     - ``7fd91b3``
+     - tree on p22's routed views, hold repaired
+     - +14.0
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - t24
+     - ``bergamot_grf``
+     - ``7fd91b3``
+     - global route, repair
+     - -34.8
+     - -0.37
+     - +10.0
+     - 4,208
+     - not routed
+     - not measured
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
-(``signoff run --record``). The partition's setup, hold and power figures come
-from run p17's base database (``--only slack,power --record``), its other
-figures from p16b's whole run, and the top's from t18.
+(``signoff run --record``). The partition's figures come from the whole run on
+p22's second-round database (variant eco2), and the top's from t18.
 
 Records:
 
@@ -666,4 +841,4 @@ Records:
 * Partition clock tree and routing: runs p4 to p10.
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
-* Closure of the re-frozen partition: runs p14 to p18abc, t21 and t22.
+* Closure of the re-frozen partition: runs p14 to p22, t21, t22, t22b and t24, and the kit update on p22.

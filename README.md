@@ -14,79 +14,85 @@ SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
 ## Status
 
-The design is not signed off. The RTL was re-frozen for issue per thread (see
-below), and the partition on it has been routed twice (runs p16b and p17,
-records in runs/closure.rst). Run p17 routed with no violations, and its
-whole sign-off run on the routed base database (flow at `aa1d85d`) passes
-every netlist check that p16b could not run (equivalence, RTL, structure,
-crossings, power, parasitics) and the IR check (VDD 0.38%, VSS 0.37%). It
-still misses setup by 110.1 ps on the check cycle, and the figures below come
-from it unless a row says otherwise. The main finding of p17 is that global
-routing reads 33 ps more slack than the extracted routes on the median
-near-critical endpoint: timing on the extracted routes matches the platform's
-layer capacitance raised by 15%, so repair before routing aims short. Logic
-on near-critical paths now moves to SLVT (about 20% of cells against the 35%
-limit), and the repair stage on the routed database measures the clock tree
-again. That stage took p17's extracted routes from -110.1 to -68.8 ps, but
-its new route of the changed nets held 6,515 violations, so it wrote no
-database. A trial with ABC's other mapping script placed 55 ps worse and was
-dropped. The top was routed on the partition's routed views (run t22), with 19
-router violations left at partition 1's edge and the keep-out; its repair
-stage held 34 there and was stopped. Each miss stands in
-`signoff/pending` with its figure and cause. The table's figures come from
-the runs and commits in its last column.
+The design is not signed off. The RTL is re-frozen at `43d001d` (see
+below). The partition on it was routed again in runs p21 and p22 (records in
+runs/closure.rst). p22 differs from p21 in one setting: global routing holds
+back nothing on M5 and M6, the only free layers over the banks, which took
+away the read crossbar's detours round the bank columns (46 overflowing
+edges to none, -124.0 to -13.7 ps before repair). p22 routed with no
+violations, and two rounds of the repair stage on the routed database took
+it to +27.8 ps of setup and +4.6 ps of hold on its own extraction.
+
+A whole sign-off run on the first round's database ended SIGNOFF FAIL with
+every check but three passing: setup, DRC, LVS, routing, IR, power, the
+bench at gate level, equivalence, crossings, mutants and coverage among
+them. Hold missed by 8.0 ps on three write-data port registers, clock slew
+at the typical corner was 107.3 ps on 25 pins against 60, and one pending
+row had gone stale. A whole run on the second round's database (variant
+eco2) then ended SIGNOFF OPEN with every check passing but the clock slew
+(107.3 ps on 19 pins): setup +27.8 ps and hold +6.7 ps at SS, +4.6 ps at FF.
+The second round ran by hand in a variant of its own (eco2) while the first
+round's sign-off was reading variant eco. `make partition-eco` now runs both
+rounds in variant eco, which sign-off reads by default, and that recipe has
+not been run end to end. The partition's figures come from run p22, whose
+scripts are those of `915c407`, with the second round's recipe at `f784033`.
+
+The top was run again on p22's routed views (run t24) with the floorplan's
+rows above EU3 cut and a global-route fix at the keep-out. Its tree met
+setup and hold, and global routing read -34.8 ps after repair, but global
+routing overflowed on 4,208 edges in the strip under EU1 and the router held
+70 violations from its sixth pass, 64 of them over staging macro 2 and none
+at the keep-out. The top has no sign-off run on the re-frozen RTL. Each miss
+stands in `signoff/pending` with its figure and cause. The table's figures
+come from the runs and commits in its last column.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Reads per EU per cycle, sustained workload | at least 1.6 | 1.898 (sign-off bench and goal, both levels); 1.900 (`make bench`); reference model 1.905 and 1.907 | `7501ac6`, `eb3cd5a` |
-| Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench) | `7501ac6` |
+| Reads per EU per cycle, sustained workload | at least 1.6 | 1.898 (sign-off bench and goal, both levels, and p22's whole run); 1.900 (`make bench`); reference model 1.905 and 1.907 | `7501ac6`, `eb3cd5a`, p22 |
+| Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p22's whole run) | p22 |
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
-| Bench, coverage, mutants | sign-off bars | bench 15 of 15 items at both levels; coverage 100% lines and branches at both levels; mutants partition 29 of 30 and 19 of 20 control, top 29 of 30 and 20 of 20 (CI on a clean clone); bench 15 of 15, coverage and mutants pass in p17's whole run | `5901203`, p17 |
+| Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p22's whole run); the top's pass in CI on a clean clone | p22, `bacdbe4` |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off -110.1 ps at SS on the check cycle, 1,511 endpoints, TNS -63.9 ns (routed base database, whole run); global route -52.5 ps after repair (58 ps above the extracted routes) | p17, `aa1d85d` |
-| Core clock, top, func | 1.0 GHz and 500 MHz | on the routed partition's views: placed +1.3 ps, tree -47.5 ps, global route -54.7 ps on `scan_out[7]`, extracted routes -76.1 ps, -63.5 ps after the repair stage's repair before its new route, which was stopped (t22); no sign-off run | t22, `289528b`, `3e6deda` |
-| Partition utilization | 52% | 52.0% placed (p11), 51.8% (p12), 51.9% (p13); core 228.7 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p11 to p13 |
-| Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20 |
-| Static IR drop | 3% (0.8% partition, 2.2% top) | partition VDD 0.38%, VSS 0.37% at sign-off (p17); top VDD 1.11%, VSS 2.45% in the flow's final report on the routed top (t22); sign-off on t18 read 4.96% | p17, t22, t18 |
-| Register arrival at port registers | within 50 ps of the mean | partition 71.5 ps at SS at sign-off, 13 of 3,453 port registers over, the write buffer's gated entries early (p17); 114.8 ps at the top on t18 | p17, t18 |
-| Hold | 8 ps uncertainty, every corner | partition -10.4 ps at SS, -11.7 ps at TT, -14.4 ps at FF on issue and writeback inputs (p17 base database) | p17 |
-| Routing, DRC, LVS | no violations | partition routed with no violations after 25 passes, LVS passes (p17); top routed on the partition's views with 19 violations left, 16 of them shorts at partition 1's M6 edge and the keep-out (t22) | p17, t22 |
-| SLVT share | at most 35% per level | partition 18.4% after the swap before global routing, 20.2% after the repair stage's swap (p17); top 17.5% after its repair stage's swap (t22) | p17, t22 |
-| Cells, all levels | about 110,000 | partition 57,441 standard cells routed, 16,004 of them repair buffers (p17); 45,113 after synthesis | p17, `eb3cd5a` |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.8 ps at SS, +124.8 ps at TT, +170.0 ps at FF after the repair stage's second round (whole run, SIGNOFF OPEN on clock slew alone); +28.7 ps at SS after the first round | p22, `915c407` |
+| Core clock, top, func | 1.0 GHz and 500 MHz | on p22's routed views: tree +14.0 ps with 3,105 hold buffers, global route -34.8 ps after repair on `u_partition1/wb_thread[1]` (t24); no routed timing, no sign-off run | t24 |
+| Partition utilization | 52% | 50.9% at sign-off after routing and repair (p22); 49.8% placed on `43d001d`; core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p22 |
+| Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20, CI at `bacdbe4` |
+| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% at sign-off (p22); top VDD 1.11%, VSS 2.45% in the flow's final report on the routed top (t22); sign-off on t18 read 4.96% | p22, t22, t18 |
+| Register arrival at port registers | within 50 ps of the mean | partition port skew 35.1 ps at sign-off (p22), and the project's check passes on every port group at SS (p22, first round); top 114.8 ps on t18 | p22, t18 |
+| Hold | 8 ps uncertainty, every corner | partition +6.7 ps at SS, +10.6 ps at TT, +4.6 ps at FF after the second round (whole run); -8.0 ps at SS on three write-data port registers after the first | p22 |
+| Clock slew | 60 ps at TT | partition 107.3 ps on 19 register clock pins behind the write buffer's gates after the second round (25 after the first) | p22 |
+| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p22); top on p22's routed views: 70 router violations from the sixth pass on, 64 of them over staging macro 2 (t24, still routing at this commit) | p22, t24 |
+| SLVT share | at most 35% per level | partition 16.9% after the repair stage (p22, project's check); top 17.5% after its repair stage's swap (t22) | p22, t22 |
+| Cells, all levels | about 110,000 | partition 47,962 placed standard cells routed, 34,386 of them logic (p22, second round), 38,097 after synthesis | p22 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | not run on the re-frozen RTL's netlists; passed on p10, t18 and `66fa2f5` | |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p22); the four-state check fails: Icarus cannot compile the issue-per-thread RTL (72 errors); the top's chains not run on the re-frozen RTL | p22, `eb3cd5a` |
 | Flat timing | every mode and corner | not run on the re-frozen RTL; in shift the check now leaves `scan_en` free so that registers behind clock gates are timed | |
 
 Open, by class:
 
-- Partition setup: the check cycle misses by 110.1 ps at SS after routing
-  (p17 base database): about 22 levels from the candidates' registers and the
-  scoreboard through the grant into the queues, the banks' read addresses and
-  the write buffer's selection. SLVT on the near-critical paths gained 12 ps
-  at global route. The repair stage on the routed database took the
-  extracted routes to -68.8 ps and hold to +10.0 ps, but its new route of
-  4,384 nets held 6,515 violations, so it wrote no database. Global routing reads 33 ps more slack than the extracted
-  routes, so repair before routing aims short; the layer capacitance for
-  placement and global routing needs raising by about 15%, and the check
-  cycle needs a shorter structure in the RTL to reach 30 ps of margin.
-- Partition hold: -14.4 ps at FF on issue and writeback inputs into their
-  port registers (p17 base). Clock arrival at port registers (71.5 ps, 13
-  registers over) and clock slew behind the write buffer's gates (119.9 ps at
-  TT): the repair stage measures both again on the routed parasitics, and
-  has yet to write a database.
-- Slew at the partition: 21 pins at SS (p17 base).
-- Top: routed on the partition's views with 19 violations at partition 1's
-  south edge and the keep-out (t22); its repair stage held 34 there and was
-  stopped, so the top has no repaired database and no sign-off run on the
-  re-frozen RTL. Its IR drop in the flow's report is 1.11% and 2.45% against
-  2.2%.
-- Not done: flat timing, `make signoff` end to end from a clean clone, the
-  kit update's ECO on the frozen databases (its stage, sign-off
-  configurations and checks exist and were tried on p10's database), and
-  release 1.0.
-- Cells: 57,441 standard cells in the routed partition (16,004 timing repair
-  buffers), so the whole design stays far above the requirements' 110,000
-  (limits_planned_cells).
+- Partition clock slew: 107.3 ps at TT on 19 register clock pins behind the
+  write buffer's gates, against 60 ps. The repair stage moves port registers
+  that sit far from the clock mean onto a leaf of their branch up to 30 um
+  away, and it judged those leaves' slew on the placement estimate before
+  their new route.
+- Top: no repaired database and no sign-off run on the re-frozen RTL. On p22's routed views
+  (t24) global routing overflowed on 4,208 edges in the strip under EU1,
+  where the send-return unit's logic and the 3,758 hold buffers of global
+  routing crowd round staging macro 2, which blocks M1 to M4 across the
+  strip. The router held 70 violations from its sixth pass, 64 over that
+  macro and 6 where a tree leaf meets the west partitions' edges. The
+  keep-out fault of t22 is gone.
+- The four-state check fails to compile the RTL in Icarus 13 since issue per
+  thread (`eb3cd5a`): it rejects size casts and bit selects of loop variables
+  in the queue, check stage, write buffer and return buffer. The check ran on
+  the RTL before; a netlist form of it has not been written.
+- Not done: flat timing, the top's scan shift, `make signoff` end to end
+  from a clean clone, the kit update's ECO on the frozen databases (its
+  stage ran on p22's first-round database, where its sign-off missed hold
+  by 3.7 ps on three port registers, and has yet to run on the second
+  round's), and release 1.0.
+- Cells: 47,902 standard cells in the routed partition, so the whole design
+  stays far above the requirements' 110,000 (limits_planned_cells).
 
 ## RTL freeze
 
