@@ -1000,13 +1000,22 @@ t24 took the top through the flow on p22's routed views (base variant) at
 and hold with 3,105 hold buffers. Global routing overflowed on 4,208 edges,
 most of them in the strip under EU1, and after repair read -34.8 ps on
 ``u_partition1/wb_thread[1]`` with 3,758 more hold buffers (50 minutes). The
-router's passes read 13,213, 630, 498, 141, 88, 70 and 70. Of the 70, 64 lie
+router's passes read 13,213, 630, 498, 141, 88, 70 and 70. Of the 70, 64 lay
 over and beside staging macro 2 (x 160 to 180 um, y 0 to 40 um) on M4 to M6,
 and 6 where the tree leaf ``clknet_5_1__leaf_clk_regs`` meets the west
 partitions' edges. Each staging macro is 28 um tall in a strip of 28.5 um, so
 it blocks M1 to M4 across the strip, and the send-return unit's logic and
-hold buffers gather round macro 2. The route was still running when these
-records were written.
+hold buffers gather round macro 2. The router cleared them slowly (17 after
+pass 8, 8 from pass 12 to 26, 2 from pass 29) and ended after 51 passes and
+69 minutes with two, both on M7::
+
+  violation type: Short
+  	srcs: net:VDD net:clknet_5_1__leaf_clk_regs
+  	bbox = (35.0720, 29.6210) - (35.1040, 29.6880) on Layer M7
+
+and the same at y 201.8 um. The flow's final report read 0.92% of static
+drop on VDD. The top's repair stage, which routes nets left in violations
+again, has not run on t24, and t24 has no sign-off run.
 
 .. figure:: pictures/grf_partition_p16b_routed.png
 

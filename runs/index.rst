@@ -828,6 +828,17 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - not routed
      - not measured
      - not measured
+   * - t24
+     - ``bergamot_grf``
+     - ``7fd91b3``
+     - routed after 51 passes (4 threads), flow's final report
+     - not timed
+     - not timed
+     - not timed
+     - 4,208 edges
+     - 2 (M7 shorts)
+     - not measured
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). The partition's figures come from the whole run on

@@ -40,9 +40,11 @@ scripts are those of `915c407`, with the second round's recipe at `f784033`.
 The top was run again on p22's routed views (run t24) with the floorplan's
 rows above EU3 cut and a global-route fix at the keep-out. Its tree met
 setup and hold, and global routing read -34.8 ps after repair, but global
-routing overflowed on 4,208 edges in the strip under EU1 and the router held
-70 violations from its sixth pass, 64 of them over staging macro 2 and none
-at the keep-out. The top has no sign-off run on the re-frozen RTL. Each miss
+routing overflowed on 4,208 edges in the strip under EU1. The router took
+its 70 violations over staging macro 2 and by the partitions' edges down to
+two after 51 passes (69 minutes at four threads), both M7 shorts between
+VDD and a tree leaf at the west partitions' edges, and none at the
+keep-out. The top has no sign-off run on the re-frozen RTL. Each miss
 stands in `signoff/pending` with its figure and cause. The table's figures
 come from the runs and commits in its last column.
 
@@ -61,7 +63,7 @@ come from the runs and commits in its last column.
 | Register arrival at port registers | within 50 ps of the mean | partition port skew 35.1 ps at sign-off (p22), and the project's check passes on every port group at SS (p22, first round); top 114.8 ps on t18 | p22, t18 |
 | Hold | 8 ps uncertainty, every corner | partition +6.7 ps at SS, +10.6 ps at TT, +4.6 ps at FF after the second round (whole run); -8.0 ps at SS on three write-data port registers after the first | p22 |
 | Clock slew | 60 ps at TT | partition 107.3 ps on 19 register clock pins behind the write buffer's gates after the second round (25 after the first) | p22 |
-| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p22); top on p22's routed views: 70 router violations from the sixth pass on, 64 of them over staging macro 2 (t24, still routing at this commit) | p22, t24 |
+| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p22); top on p22's routed views: 2 router violations after 51 passes, M7 shorts between VDD and a tree leaf at the west partitions' edges (t24, flow's report) | p22, t24 |
 | SLVT share | at most 35% per level | partition 16.9% after the repair stage (p22, project's check); top 17.5% after its repair stage's swap (t22) | p22, t22 |
 | Cells, all levels | about 110,000 | partition 47,962 placed standard cells routed, 34,386 of them logic (p22, second round), 38,097 after synthesis | p22 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
@@ -79,9 +81,10 @@ Open, by class:
   (t24) global routing overflowed on 4,208 edges in the strip under EU1,
   where the send-return unit's logic and the 3,758 hold buffers of global
   routing crowd round staging macro 2, which blocks M1 to M4 across the
-  strip. The router held 70 violations from its sixth pass, 64 over that
-  macro and 6 where a tree leaf meets the west partitions' edges. The
-  keep-out fault of t22 is gone.
+  strip. The router cleared that area and ended with two M7 shorts between
+  VDD and the tree leaf `clknet_5_1__leaf_clk_regs` at the west partitions'
+  edges; the top's repair stage, which routes such nets again, has not run
+  on it. The keep-out fault of t22 is gone.
 - The four-state check fails to compile the RTL in Icarus 13 since issue per
   thread (`eb3cd5a`): it rejects size casts and bit selects of loop variables
   in the queue, check stage, write buffer and return buffer. The check ran on
