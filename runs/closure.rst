@@ -973,7 +973,20 @@ entry 3 short of hold at SS, the same registers as the frozen database's::
   FAIL  slack        34 of 36 items passed, 407 s
         fail hold/func/SS: -0.003701 ns (at least 0), wb_data[250] to u_write_buffer.g_entry[3].u_data.data_out[250]$_DFF_P_/D; 3 of 16320 endpoints miss, by 0.004661 ns in all
 
-The kit update has still to run on the second round's database.
+Its other lines::
+
+  PASS  frozen       6 of 6 items passed, 201 s
+  FAIL  clocks       8 of 10 items passed, 2651 s
+        fail slew/func/TT: 115.91 ps (at most 60), u_write_buffer.g_entry[2].u_data.data_out[41]$_DFF_P_/CLK; 28 of 7102 pins over
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for grf_partition_eco: run once with --record, and commit it
+  SIGNOFF FAIL grf_partition_eco (not signed off): 26 passed; failed: slack, clocks, record; not applicable: antenna, rebuilt, levels, goals, faults
+
+The frozen table (ports, logic, clock tree, pins, pin order and outline)
+passes, as do DRC, LVS, equivalence, electrical, IR and the bench at gate
+level. The run was made without ``--record``, so the configuration has no
+row in ``runs/signoff.csv``. The kit update has still to run on the second
+round's database.
 
 .. figure:: pictures/grf_partition_p22_routed.png
 

@@ -91,9 +91,10 @@ Open, by class:
   the RTL before; a netlist form of it has not been written.
 - Not done: flat timing, the top's scan shift, `make signoff` end to end
   from a clean clone, the kit update's ECO on the frozen databases (its
-  stage ran on p22's first-round database, where its sign-off missed hold
-  by 3.7 ps on three port registers, and has yet to run on the second
-  round's), and release 1.0.
+  stage ran on p22's first-round database, where its sign-off passed the
+  frozen table and missed hold by 3.7 ps on three port registers and clock
+  slew on 28 pins, and has yet to run on the second round's), and release
+  1.0.
 - Cells: 47,902 standard cells in the routed partition, so the whole design
   stays far above the requirements' 110,000 (limits_planned_cells).
 
