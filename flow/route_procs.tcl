@@ -192,11 +192,127 @@ proc balance_gated_branches {tolerance} {
   }
 }
 
+# registers on a trunk
+# The tree builder left four write-data registers on the net that feeds the
+# leaf buffers of their write-buffer entry, 75 um from its driver, and their
+# clock slew was 107 ps at the typical corner after routing (p22). Such a
+# register moves to the nearest leaf below that net.
+proc move_trunk_registers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match clkbuf_leaf_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend leaves $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $leaves]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      utl::info FLW 595 "[[$iterm getInst] getName]: clock moves from trunk [$net getName] to [$leaf_net getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# a clock net split in two
+# The register pins on the far side of the net from its driver, split at the
+# median across the longer side of their box, move to a copy of the driver
+# placed at their centre and fed from the same net.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return 0
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis 1
+  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+    set axis 2
+  }
+  set coordinates [expr {$axis == 1 ? $xs : $ys}]
+  set median [lindex $coordinates [expr {[llength $coordinates] / 2}]]
+  set driver_side [expr {($axis == 1 ? $driver_x : $driver_y) < $median}]
+  set far {}
+  foreach sink $sinks {
+    if {([lindex $sink $axis] < $median) != $driver_side} {
+      lappend far $sink
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} {
+    return 0
+  }
+
+  set name [$driver getName]_split
+  set net_name [$net getName]_split
+  for {set index 1} {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {incr index} {
+    set name [$driver getName]_split$index
+    set net_name [$net getName]_split$index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set new_net [odb::dbNet_create $block $net_name]
+  $new_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $new_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $new_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 596 "[$net getName]: [llength $far] of [llength $sinks] pins move to $name on $net_name"
+  return 1
+}
+
 # clock slew at register pins
 # Sign-off holds clock pins to 60 ps at the typical corner. Leaves behind the
 # write buffer's gates reached 124 ps there (p16b), so the driver of each
 # clock net with a register pin over limit ps at the slow corner takes the
-# next larger buffer or gate of its flavour.
+# next larger buffer or gate of its flavour. A buffer with no larger twin is
+# split instead: a leaf that the port registers' moves had taken from 10 to
+# 41 pins over 28 um still had 67 ps at the typical corner behind a BUFx16f
+# (p22).
 proc repair_clock_slew {limit} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -234,6 +350,8 @@ proc repair_clock_slew {limit} {
     if {$next ne "" && [$inst swapMaster $next]} {
       utl::info FLW 594 "$name: $master to [$next getName] for clock slew"
       incr resized
+    } elseif {$next eq "" && $family eq "BUF"} {
+      incr resized [split_clock_net [[$inst findITerm Y] getNet]]
     }
   }
   return $resized

@@ -41,17 +41,20 @@ global_route -start_incremental
 
 # gated branches, clock slew and SLVT
 # Gated branches are balanced on the routed parasitics first, since the port
-# budgets and hold depend on them. Port registers more than 35 ps from their
-# mean then move to a leaf nearby, as after the tree, and clock drivers whose
-# register pins are over 60 ps at the slow corner are sized up. Logic cells
+# budgets and hold depend on them. Registers left on a trunk move to its
+# nearest leaf, port registers more than 35 ps from their mean then move to a
+# leaf nearby, as after the tree, and clock drivers whose register pins are
+# over 60 ps at the slow corner are sized up, or split when at their largest
+# size, in up to three passes. Logic cells
 # on paths with less than the stage's 30 ps setup margin then move to SLVT, up
 # to 33% of the cells (the limit is 35%), ahead of repair.
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 balance_gated_branches 15
+utl::info FLW 558 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   repair_clock_slew 60
 }
 utl::info FLW 557 "[delay_capture_registers 30 25 3 $::env(OBJECTS_DIR)/6_0_routed.spef] registers clocked later"
