@@ -9,7 +9,8 @@ SCAN_TOP_ECO ?= $(BUILD)/bergamot_grf/results/asap7/bergamot_grf/eco
 SCAN_PARTITION_DATABASE ?= $(firstword $(wildcard $(SCAN_PARTITION_ECO)/6_final.odb $(SCAN_PARTITION_RESULTS)/6_final.odb) $(SCAN_PARTITION_RESULTS)/3_place.odb)
 SCAN_TOP_DATABASE ?= $(firstword $(wildcard $(SCAN_TOP_ECO)/6_final.odb $(SCAN_TOP_RESULTS)/6_final.odb) $(SCAN_TOP_RESULTS)/3_place.odb)
 
-FOUR_STATE_CASE = tests/cases/four_state_write_buffer_no_reset.patch
+# each case with the output it leaves unknown
+FOUR_STATE_CASES = write_buffer_no_reset:wb_ready issue_queue_tail_reset:issue_ready
 SCAN_SHIFT_CASE = tests/cases/scan_chain_broken.tcl
 
 .PHONY: four-state check-four-state-case scan-shift-partition scan-shift-top check-scan-shift-case
@@ -27,15 +28,20 @@ scan-shift-top:
 # check that fails on the way, before it has judged the case, fails the target.
 check-four-state-case:
 	@mkdir -p $(CHECKS_DIR)
-	@if bash tests/four_state/run.sh $(CHECKS_DIR)/four_state_case $(FOUR_STATE_CASE) > $(CHECKS_DIR)/four_state_case.log 2>&1; then \
-	  cat $(CHECKS_DIR)/four_state_case.log; echo "CASE FAIL: the four-state check passed on $(FOUR_STATE_CASE)"; exit 1; \
-	fi
-	@grep -E '^(unknown|FOUR-STATE)' $(CHECKS_DIR)/four_state_case.log
-	@if grep -q '^unknown: ' $(CHECKS_DIR)/four_state_case.log; then \
-	  echo "CASE PASS: the four-state check fails on $(FOUR_STATE_CASE)"; \
-	else \
-	  echo "CASE FAIL: the four-state check stopped before it judged $(FOUR_STATE_CASE)"; exit 1; \
-	fi
+	@for entry in $(FOUR_STATE_CASES); do \
+	  case=tests/cases/four_state_$${entry%%:*}.patch; \
+	  signal=$${entry##*:}; \
+	  log=$(CHECKS_DIR)/four_state_$${entry%%:*}.log; \
+	  if bash tests/four_state/run.sh $(CHECKS_DIR)/four_state_$${entry%%:*} $$case > $$log 2>&1; then \
+	    cat $$log; echo "CASE FAIL: the four-state check passed on $$case"; exit 1; \
+	  fi; \
+	  grep -E '^(unknown|FOUR-STATE)' $$log; \
+	  if grep -qE "^unknown: eu[0-3]_$$signal " $$log; then \
+	    echo "CASE PASS: the four-state check fails on $$case"; \
+	  else \
+	    echo "CASE FAIL: the four-state check did not find $$signal unknown on $$case"; exit 1; \
+	  fi; \
+	done
 
 check-scan-shift-case:
 	@mkdir -p $(CHECKS_DIR)

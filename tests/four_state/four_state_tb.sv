@@ -18,7 +18,7 @@ module four_state_tb;
   logic [19:0]          scan_out;
 
   logic [3:0]           issue_valid = '0;
-  logic [3:0]           issue_ready;
+  logic [3:0][3:0]      issue_ready;
   logic [3:0][1:0]      issue_thread = '0;
   logic [3:0][7:0]      issue_src0 = '0;
   logic [3:0][7:0]      issue_src1 = '0;
