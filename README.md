@@ -67,7 +67,7 @@ come from the runs and commits in its last column.
 | SLVT share | at most 35% per level | partition 16.9% after the repair stage (p22, project's check); top 17.5% after its repair stage's swap (t22) | p22, t22 |
 | Cells, all levels | about 110,000 | partition 47,962 placed standard cells routed, 34,386 of them logic (p22, second round), 38,097 after synthesis | p22 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p22); the four-state check fails: Icarus cannot compile the issue-per-thread RTL (72 errors); the top's chains not run on the re-frozen RTL | p22, `eb3cd5a` |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p22); the four-state check passes on the re-frozen RTL as Yosys elaborates it (44 signals, three reset orders); the top's chains not run on the re-frozen RTL | p22, `0244da8` |
 | Flat timing | every mode and corner | not run on the re-frozen RTL; in shift the check now leaves `scan_en` free so that registers behind clock gates are timed | |
 
 Open, by class:
@@ -85,10 +85,6 @@ Open, by class:
   VDD and the tree leaf `clknet_5_1__leaf_clk_regs` at the west partitions'
   edges; the top's repair stage, which routes such nets again, has not run
   on it. The keep-out fault of t22 is gone.
-- The four-state check fails to compile the RTL in Icarus 13 since issue per
-  thread (`eb3cd5a`): it rejects size casts and bit selects of loop variables
-  in the queue, check stage, write buffer and return buffer. The check ran on
-  the RTL before; a netlist form of it has not been written.
 - Not done: flat timing, the top's scan shift, `make signoff` end to end
   from a clean clone, the kit update's ECO on the frozen databases (its
   stage ran on p22's first-round database, where its sign-off passed the
@@ -154,7 +150,7 @@ Verilator 5, Icarus Verilog 13 and, for `make model` only, rumur (Debian package
 | `make partition-picture`, `make top-picture` | Layout pictures |
 | `make top-sources` | The bump feed points for the top's IR analysis (generates `signoff/bergamot_grf_sources.toml`) |
 | `make check-floorplan-partition`, `make check-floorplan-top` | The floorplan and scan checks |
-| `make four-state` | Icarus reset simulation, in which no control output may be unknown after reset |
+| `make four-state` | Icarus reset simulation of the RTL as Yosys elaborates it, in which no control output may be unknown after reset |
 | `make scan-shift-partition`, `make scan-shift-top` | Shift a pattern through every scan chain of a level's netlist |
 | `make cell-flavour-partition`, `make cell-flavour-top` | SLVT share and SLVT scan flops per level |
 | `make port-clock-partition`, `make port-clock-top` | Clock arrival at port registers against the mean, per corner |
