@@ -312,7 +312,9 @@ proc split_clock_net {net} {
 # next larger buffer or gate of its flavour. A buffer with no larger twin is
 # split instead: a leaf that the port registers' moves had taken from 10 to
 # 41 pins over 28 um still had 67 ps at the typical corner behind a BUFx16f
-# (p22).
+# (p22). Macro clock pins are left alone: at the top, splitting the driver of
+# the partitions' clock moved their arrival and hold fell from -21 to -92 ps
+# (t24's first repair stage).
 proc repair_clock_slew {limit} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -321,6 +323,9 @@ proc repair_clock_slew {limit} {
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max_rise]
     if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
