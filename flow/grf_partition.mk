@@ -85,10 +85,12 @@ check-floorplan-partition:
 	$(PARTITION_ORFS) run RUN_SCRIPT=tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # A scripted stage on the routed database, then the final report and GDS of
-# the changed copy (variant eco). The stage runs twice: its new routes moved
-# clock arrivals enough to leave three write-data port registers 8 ps short
-# of hold at sign-off (run p22), and the second round repairs them on the new
-# routes' parasitics.
+# the changed copy (variant eco). The stage runs again while its own report on
+# the new routes shows a setup or hold miss, up to four rounds: its new routes
+# moved clock arrivals enough to leave write-data port registers of entry 3
+# short of hold after the first round of p22 (8 ps at sign-off) and after the
+# second of p23 (2 ps), and each round repairs them on the last routes'
+# parasitics.
 PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
 PARTITION_ECO_STAMP = $(PARTITION_ECO)/eco.$(shell cat flow/grf_partition/eco.tcl flow/route_repair.tcl flow/route_procs.tcl flow/clock_branches.tcl flow/vt_swap.tcl | sha1sum | cut -c1-16)
@@ -99,9 +101,12 @@ $(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
 	mkdir -p $(PARTITION_ECO)
 	cp $(PARTITION_BASE)/6_1_fill.odb $(PARTITION_BASE)/6_1_fill.sdc $(PARTITION_ECO)/
 	cp $(PARTITION_WORK)/reports/asap7/grf_partition/base/5_route_drc.rpt $(PARTITION_ECO)/
-	$(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(PARTITION_WORK)/reports/asap7/grf_partition/eco/6_0_eco_drc.rpt $(PARTITION_ECO)/5_route_drc.rpt
-	$(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2
+	for round in 1 2 3 4; do \
+	  $(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  cp $(PARTITION_WORK)/reports/asap7/grf_partition/eco/6_0_eco_drc.rpt $(PARTITION_ECO)/5_route_drc.rpt; \
+	  if grep -qE 'FLW-0550\] repaired: setup WNS [0-9.]+ ps, hold WNS [0-9.]+ ps' \
+	    $(PARTITION_WORK)/logs/asap7/grf_partition/eco/6_0_eco_$$round.log; then break; fi; \
+	done
 	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
 	$(PARTITION_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@

@@ -235,7 +235,7 @@ proc move_trunk_registers {} {
       set leaf_net [[$best findITerm Y] getNet]
       $iterm disconnect
       $iterm connect $leaf_net
-      utl::info FLW 595 "[[$iterm getInst] getName]: clock moves from trunk [$net getName] to [$leaf_net getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+      utl::info FLW 584 "[[$iterm getInst] getName]: clock moves from trunk [$net getName] to [$leaf_net getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
       incr moved
     }
   }
@@ -301,7 +301,7 @@ proc split_clock_net {net} {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  utl::info FLW 596 "[$net getName]: [llength $far] of [llength $sinks] pins move to $name on $net_name"
+  utl::info FLW 585 "[$net getName]: [llength $far] of [llength $sinks] pins move to $name on $net_name"
   return 1
 }
 

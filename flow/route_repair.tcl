@@ -51,7 +51,7 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 balance_gated_branches 15
-utl::info FLW 558 "[move_trunk_registers] registers moved from trunks to leaves"
+utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
 foreach pass {1 2 3} {

@@ -8,6 +8,106 @@ source $::env(TOP_FLOW)/final_setup.tcl
 # net that crosses a partition leaves shorts in its M1 to M6 obstruction.
 source $::env(TOP_FLOW)/global_route_setup.tcl
 
+# M7 trunks that meet a strap
+# Global routing sent a tree leaf across partition 1 on an M7 guide one gcell
+# wide, between straps over the partition but on a strap of the strip below
+# and above it, and the router left two M7 shorts with VDD at its ends after
+# 50 passes (t24, and again after this stage's first run on it). Such a guide
+# is widened, one gcell each side at a time, until a track clears every strap
+# along it by the spacing to a wide wire (72 nm) and half a wire.
+proc strap_gap {x1 y1 x2 y2 straps margin} {
+  set covers {}
+  foreach strap $straps {
+    lassign $strap sx1 sy1 sx2 sy2
+    if {$sy2 > $y1 && $sy1 < $y2 && $sx2 + $margin > $x1 && $sx1 - $margin < $x2} {
+      lappend covers [list [expr {$sx1 - $margin}] [expr {$sx2 + $margin}]]
+    }
+  }
+  set free $x1
+  foreach cover [lsort -integer -index 0 $covers] {
+    lassign $cover low high
+    if {$low > $free} {
+      return 1
+    }
+    set free [expr {max($free, $high)}]
+  }
+  return [expr {$free < $x2}]
+}
+
+proc widen_blocked_trunks {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set grid [$block getGCellGrid]
+  set columns [$grid getGridX]
+  set rows [$grid getGridY]
+  set width [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set height [expr {[lindex $rows 1] - [lindex $rows 0]}]
+  set margin [expr {int(0.09 * [$block getDbUnitsPerMicron])}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "grf_partition"} {
+      set box [$inst getBBox]
+      lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set widened 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $m7} {
+        continue
+      }
+      set box [$guide getBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$y2 - $y1 <= $x2 - $x1 || ![overlaps_any [list $x1 $y1 $x2 $y2] $partitions]} {
+        continue
+      }
+      if {[strap_gap $x1 $y1 $x2 $y2 $straps $margin]} {
+        continue
+      }
+      for {set step 1} {$step <= 4} {incr step} {
+        set wx1 [expr {$x1 - $step * $width}]
+        set wx2 [expr {$x2 + $step * $width}]
+        if {[strap_gap $wx1 $y1 $wx2 $y2 $straps $margin]} {
+          odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $wx1 $y1 $wx2 $y2] 0
+          odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $wx1 $y1 $wx2 [expr {$y1 + $height}]] 0
+          odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $wx1 [expr {$y2 - $height}] $wx2 $y2] 0
+          utl::info FLW 917 "[$net getName]: M7 guide at x [expr {$x1 / 1000.0}] um meets a strap, widened by $step gcells each side"
+          incr widened
+          break
+        }
+      }
+      if {$step > 4} {
+        utl::warn FLW 918 "[$net getName]: M7 guide at x [expr {$x1 / 1000.0}] um meets a strap, and no wider guide clears it"
+      }
+    }
+  }
+  return $widened
+}
+
+rename reroute_partition_crossings reroute_partition_crossings_only
+proc reroute_partition_crossings {} {
+  reroute_partition_crossings_only
+  widen_blocked_trunks
+}
+
 set ::level_constraints $::env(TOP_FLOW)/read_constraints_tree.tcl
 source $::env(PROJECT_ROOT)/flow/route_repair.tcl
 
