@@ -242,6 +242,47 @@ proc move_trunk_registers {} {
   return $moved
 }
 
+# late port-register leaves
+# Port registers that stay more than window ps after the mean, with no leaf
+# nearer the mean within reach, get their leaf buffer one size larger. Entry
+# 0's write-data leaf was 58 ps late in the stage's estimate after p23's third
+# round, and sign-off read 51.2 ps at SS against a window of 50.
+proc hurry_late_port_leaves {pins window} {
+  set db [ord::get_db]
+  set mean [clock_arrival $pins]
+  set drivers {}
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    if {$arrival eq "" || $arrival - $mean <= $window} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+      continue
+    }
+    foreach size {4 6 8 12 16} {
+      set next [$db findMaster BUFx${size}f_ASAP7_75t_$flavour]
+      if {$next eq "NULL"} {
+        set next [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
+      }
+      if {$size > $drive && $next ne "NULL"} {
+        $inst swapMaster $next
+        utl::info FLW 587 "$name: $master to [$next getName] for late port registers"
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+
 # a clock net split in two
 # The register pins on the far side of the net from its driver, split at the
 # median across the longer side of their box, move to a copy of the driver

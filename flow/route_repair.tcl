@@ -43,7 +43,8 @@ global_route -start_incremental
 # Gated branches are balanced on the routed parasitics first, since the port
 # budgets and hold depend on them. Registers left on a trunk move to its
 # nearest leaf, port registers more than 35 ps from their mean then move to a
-# leaf nearby, as after the tree, and clock drivers whose register pins are
+# leaf nearby, as after the tree, the leaves of those still over 45 ps late
+# are sized up, and clock drivers whose register pins are
 # over 60 ps at the slow corner are sized up, or split when at their largest
 # size, in up to three passes. Logic cells
 # on paths with less than the stage's 30 ps setup margin then move to SLVT, up
@@ -54,6 +55,7 @@ balance_gated_branches 15
 utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
+utl::info FLW 586 "[hurry_late_port_leaves $port_pins 45] leaf buffers of late port registers sized up"
 foreach pass {1 2 3} {
   repair_clock_slew 60
 }
