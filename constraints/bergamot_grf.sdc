@@ -113,11 +113,19 @@ set_input_delay {*}$outside -max $other_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 if {$top_mode eq "flow"} {
   # The flow's one SDC times shift paths at the functional clock. Paths from
-  # the scan ports carry data only in shift, where the period is ten times as
-  # long and sign-off times them, so here their setup check moves out ten
-  # edges and their hold check stays on the launching edge.
-  set_multicycle_path -setup -end 10 -from $scan_inputs
-  set_multicycle_path -hold -end 9 -from $scan_inputs
+  # the scan ports to the top's own scan flops carry data only in shift, where
+  # the period is ten times as long, so here their setup check moves out ten
+  # edges and their hold check stays on the launching edge. Paths into the
+  # partitions' scan inputs keep one cycle, because the partition's timing
+  # view checks them whatever its scan enable, and sign-off's func mode times
+  # them at the port budget (-108.8 ps at SS on t25).
+  set scan_flop_inputs [get_pins -quiet -hierarchical */SI]
+  set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+  if {[llength $scan_flop_inputs]} {
+    set_multicycle_path -setup -end 10 -from [get_ports scan_in*] -to $scan_flop_inputs
+    set_multicycle_path -hold -end 9 -from [get_ports scan_in*] -to $scan_flop_inputs
+  }
 }
 set_output_delay {*}$outside -max $other_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -16,15 +16,15 @@ bergamot_grf,timed_endpoints,18340
 bergamot_grf,wire_length_um,215553
 grf_partition,bench_read_latency_cycles,5
 grf_partition,bench_reads_per_eu_cycle,1.898
-grf_partition,cell_area_um2,6923.9
+grf_partition,cell_area_um2,6931.64
 grf_partition,core_area_um2,38335.4
 grf_partition,die_area_um2,40076
 grf_partition,excepted_endpoints,0
 grf_partition,exceptions,2
-grf_partition,hold_slack_ns,0.004639
+grf_partition,hold_slack_ns,0.00334
 grf_partition,period_ns,1
-grf_partition,power_mw,100.2
-grf_partition,setup_slack_ns,0.027833
+grf_partition,power_mw,100.224
+grf_partition,setup_slack_ns,0.027552
 grf_partition,synth_cells,38089
 grf_partition,timed_endpoints,33732
-grf_partition,wire_length_um,752897
+grf_partition,wire_length_um,753091
