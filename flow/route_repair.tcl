@@ -56,6 +56,9 @@ utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
 utl::info FLW 586 "[hurry_late_port_leaves $port_pins 45] leaf buffers of late port registers sized up"
+if {[info procs ::level_repair_steps] ne ""} {
+  ::level_repair_steps
+}
 foreach pass {1 2 3} {
   repair_clock_slew 60
 }

@@ -102,6 +102,106 @@ proc widen_blocked_trunks {} {
   return $widened
 }
 
+# repeaters on nets led round a partition
+# EU3's synchronized reset leaves the spine and is led round EU3 to its pins
+# on the far edge, about 530 um on M5, M4 and M7, from one BUFx16f (777 ps of
+# slew at SS on t25). Repair sees a straight 240 um over the partition. A net
+# whose guides on M4 and above run at least min_detour times its pins' span
+# gets a buffer at the middle of each guide run of min_run um or more, in the
+# order of the path from its driver.
+proc add_repeaters {min_detour min_run cell} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster $cell]
+  set tech [ord::get_db_tech]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    set runs {}
+    set guided 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set long [expr {max([$rect dx], [$rect dy])}]
+      if {[[$guide getLayer] getRoutingLevel] >= 4} {
+        incr guided $long
+      }
+      if {$long >= $min_run * 1000 && [[$guide getLayer] getRoutingLevel] >= 4} {
+        lappend runs [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+      }
+    }
+    if {$guided < $min_detour * $span || $guided < 3 * $min_run * 1000 || [llength $runs] < 2} {
+      continue
+    }
+
+    # points in path order from the driver
+    lassign [[$driver getInst] getLocation] x y
+    set points {}
+    set runs [lsort -unique $runs]
+    while {[llength $runs]} {
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $runs]} {incr index} {
+        lassign [lindex $runs $index] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lassign [lindex $runs $best] x y
+      lappend points [list $x $y]
+      set runs [lreplace $runs $best $best]
+    }
+
+    # a buffer at each point, the net's loads behind the last
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set input_net $net
+    foreach point $points {
+      set name round_repeater_[incr ::round_repeaters]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $output_net
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      set input_net $output_net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        $bterm disconnect
+        $bterm connect $input_net
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 919 "[$net getName]: guides [expr {$guided / 1000}] um for a span of [expr {$span / 1000}] um, [llength $points] repeaters"
+    incr added [llength $points]
+  }
+  return $added
+}
+
+proc level_repair_steps {} {
+  utl::info FLW 925 "[add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L] repeaters on nets led round a partition"
+}
+
 rename reroute_partition_crossings reroute_partition_crossings_only
 proc reroute_partition_crossings {} {
   reroute_partition_crossings_only
