@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(TOP_FLOW)/final_setup.tcl
 
+# The loaded SDC keeps the exceptions that the routed database was built
+# with, and reading the constraints again adds to them. The scan ports' old
+# ten-cycle setup, which also covered the partitions' scan inputs, is taken
+# off here, so that the constraints read below set the current ones.
+unset_path_exceptions -setup -from [get_ports {scan_en scan_in*}]
+unset_path_exceptions -hold -from [get_ports {scan_en scan_in*}]
+
 # The stage's incremental global route needs the top's global-route settings:
 # no M7 capacity over a partition, the partitions' edges kept clear, and an M7
 # trunk for every net that it sends across a partition. Without them, a changed
