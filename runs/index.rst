@@ -806,6 +806,39 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 47,952
      - not measured
+   * - p23
+     - ``grf_partition``
+     - ``0961c28``
+     - p22 routed, repair stage round 1, its own extraction
+     - +27.8
+     - 0
+     - -9.3
+     - 0
+     - 0
+     - 46,858 before repair
+     - not measured
+   * - p23
+     - ``grf_partition``
+     - ``0372000``
+     - repair stage round 3, whole sign-off run (clocks failed on port skew, 51.2 ps)
+     - +27.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 48,016
+     - not measured
+   * - p23
+     - ``grf_partition``
+     - ``5595224``
+     - repair stage round 4, whole sign-off run, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 48,060
+     - not measured
    * - t24
      - ``bergamot_grf``
      - ``7fd91b3``
@@ -839,10 +872,54 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 2 (M7 shorts)
      - not measured
      - not measured
+   * - p23kit
+     - ``grf_partition``
+     - ``a007129``
+     - kit update on the fourth round, raised capacitance, whole sign-off run (``grf_partition_eco``), SIGNOFF PASS
+     - +8.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 48,089
+     - not measured
+   * - t25
+     - ``bergamot_grf``
+     - ``0372000``
+     - repair stage on t24's routed database, p23's views, stage report
+     - +2.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 24,827
+     - not measured
+   * - t25
+     - ``bergamot_grf``
+     - ``0372000``
+     - whole sign-off run, SIGNOFF OPEN (slack, clocks, electrical)
+     - -108.8
+     - -0.63
+     - -13.3 (FF, shift)
+     - 0
+     - 0
+     - 25,344
+     - not measured
+   * - t26
+     - ``bergamot_grf``
+     - ``07484f4``
+     - repair stage with scan inputs at one cycle and repeaters, sign-off timing checks only
+     - -54.4
+     - -0.15
+     - -12.6 (FF, shift)
+     - 0
+     - 0
+     - not measured
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). The partition's figures come from the whole run on
-p22's second-round database (variant eco2), and the top's from t18.
+p23's fourth round (SIGNOFF PASS), and the top's from its whole run on t25.
 
 Records:
 
@@ -852,4 +929,4 @@ Records:
 * Partition clock tree and routing: runs p4 to p10.
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
-* Closure of the re-frozen partition: runs p14 to p22, t21, t22, t22b and t24, and the kit update on p22.
+* Closure of the re-frozen partition: runs p14 to p23, t21, t22, t22b and t24 to t26, and the kit updates on p22 and p23.

@@ -10,89 +10,99 @@ one hardened partition, `grf_partition` (233 x 172 um, eight 64x256 SRAMs
 each), around a central spine, with the send-return unit (four 64x64 two-port
 SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
-![Top level after routing, run t18 (the outline before issue per thread)](runs/pictures/bergamot_grf_t18_routed.png)
+![Top level after routing and its repair stage, run t25](runs/pictures/bergamot_grf_t25_routed.png)
 
 ## Status
 
-The design is not signed off. The RTL is re-frozen at `43d001d` (see
-below). The partition on it was routed again in runs p21 and p22 (records in
-runs/closure.rst). p22 differs from p21 in one setting: global routing holds
-back nothing on M5 and M6, the only free layers over the banks, which took
-away the read crossbar's detours round the bank columns (46 overflowing
-edges to none, -124.0 to -13.7 ps before repair). p22 routed with no
-violations, and two rounds of the repair stage on the routed database took
-it to +27.8 ps of setup and +4.6 ps of hold on its own extraction.
+The partition is signed off: `signoff run` on `signoff/grf_partition.toml`
+ended SIGNOFF PASS on run p23 (27 checks passed, recorded in
+`runs/signoff.csv`). The top is not signed off. The RTL is re-frozen at
+`43d001d` (see below).
 
-A whole sign-off run on the first round's database ended SIGNOFF FAIL with
-every check but three passing: setup, DRC, LVS, routing, IR, power, the
-bench at gate level, equivalence, crossings, mutants and coverage among
-them. Hold missed by 8.0 ps on three write-data port registers, clock slew
-at the typical corner was 107.3 ps on 25 pins against 60, and one pending
-row had gone stale. A whole run on the second round's database (variant
-eco2) then ended SIGNOFF OPEN with every check passing but the clock slew
-(107.3 ps on 19 pins): setup +27.8 ps and hold +6.7 ps at SS, +4.6 ps at FF.
-The second round ran by hand in a variant of its own (eco2) while the first
-round's sign-off was reading variant eco. `make partition-eco` now runs both
-rounds in variant eco, which sign-off reads by default, and that recipe has
-not been run end to end. The partition's figures come from run p22, whose
-scripts are those of `915c407`, with the second round's recipe at `f784033`.
+p23 is p22's routed database (RTL `43d001d`, routed with the scripts of
+`915c407`) after four rounds of the repair stage on the routed database
+(records in runs/closure.rst). Its clock slew, which had kept p22 at SIGNOFF
+OPEN, came from four write-data registers that the tree builder left on a
+trunk and from a leaf that the port-register moves had crowded. The stage now
+moves such registers to a leaf, splits a clock net whose buffer is already
+at its largest size, and sizes up the leaves of port registers that stay
+late. The first two rounds ran from `make partition-eco` at `0961c28`, the
+third and fourth with the same commands under the scripts of `0372000` and
+`5595224`. The recipe at this commit repeats the stage while its own report
+misses setup or hold, and it has not been run end to end, so it may not
+retrace those rounds exactly.
 
-The top was run again on p22's routed views (run t24) with the floorplan's
-rows above EU3 cut and a global-route fix at the keep-out. Its tree met
-setup and hold, and global routing read -34.8 ps after repair, but global
-routing overflowed on 4,208 edges in the strip under EU1. The router took
-its 70 violations over staging macro 2 and by the partitions' edges down to
-two after 51 passes (69 minutes at four threads), both M7 shorts between
-VDD and a tree leaf at the west partitions' edges, and none at the
-keep-out. The top has no sign-off run on the re-frozen RTL. Each miss
-stands in `signoff/pending` with its figure and cause. The table's figures
-come from the runs and commits in its last column.
+The top's repair stage ran on t24's routed database against p23's views
+(run t25), and its router ended with no violation, a guide fix having taken
+away the two M7 shorts with VDD that t24 left. A whole sign-off run on t25
+ended SIGNOFF OPEN: 26 checks passed, DRC, LVS, routing, IR (VDD 1.10%, VSS
+1.85%), power, structure, equivalence, the gate-level bench, mutants and the
+partition's level among them. Three checks stay open: slack (-108.8 ps of
+setup at SS on the top's scan ports into the partitions' scan inputs, and
+-13.3 ps of output hold at FF in shift on three AXI outputs), clocks
+(port-register skew 69.1 ps at SS on the top's scan-chain heads) and
+electrical (776.9 ps of slew on EU3's reset, which is led round EU3). A second repair stage (run t26) timed the scan-input paths at one
+cycle and put repeaters on the reset: its timing checks read -54.4 ps of
+setup and 64.2 ps of skew, and the worst slew moved to partition 0's clock
+pin (325.3 ps), which one buffer drives with the other three.
+
+The kit update's ECO on p23 ended SIGNOFF PASS on
+`signoff/grf_partition_eco.toml` (setup +8.3 ps at SS with the raised
+capacitance, frozen table unchanged, no banned cell). The top's kit update
+has not run. Each miss stands in `signoff/pending` with its figure and
+cause. The table's figures come from the runs and commits in its last
+column.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Reads per EU per cycle, sustained workload | at least 1.6 | 1.898 (sign-off bench and goal, both levels, and p22's whole run); 1.900 (`make bench`); reference model 1.905 and 1.907 | `7501ac6`, `eb3cd5a`, p22 |
-| Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p22's whole run) | p22 |
+| Reads per EU per cycle, sustained workload | at least 1.6 | 1.898 (sign-off bench and goal, both levels, and p23's whole run); 1.900 (`make bench`); reference model 1.905 and 1.907 | `7501ac6`, `eb3cd5a`, p23 |
+| Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p23's whole run) | p23 |
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
-| Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p22's whole run); the top's pass in CI on a clean clone | p22, `bacdbe4` |
+| Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p23's whole run); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t25) | p23, t25 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.8 ps at SS, +124.8 ps at TT, +170.0 ps at FF after the repair stage's second round (whole run, SIGNOFF OPEN on clock slew alone); +28.7 ps at SS after the first round | p22, `915c407` |
-| Core clock, top, func | 1.0 GHz and 500 MHz | on p22's routed views: tree +14.0 ps with 3,105 hold buffers, global route -34.8 ps after repair on `u_partition1/wb_thread[1]` (t24); no routed timing, no sign-off run | t24 |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS) | p23, `5595224` |
+| Core clock, top, func | 1.0 GHz and 500 MHz | sign-off -108.8 ps at SS and -2.6 ps at TT on the scan ports into the partitions' scan inputs, every other path met (whole run, t25); -54.4 ps at SS after the second repair stage (t26, timing checks only) | t25, t26 |
 | Partition utilization | 52% | 50.9% at sign-off after routing and repair (p22); 49.8% placed on `43d001d`; core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p22 |
 | Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20, CI at `bacdbe4` |
-| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% at sign-off (p22); top VDD 1.11%, VSS 2.45% in the flow's final report on the routed top (t22); sign-off on t18 read 4.96% | p22, t22, t18 |
-| Register arrival at port registers | within 50 ps of the mean | partition port skew 35.1 ps at sign-off (p22), and the project's check passes on every port group at SS (p22, first round); top 114.8 ps on t18 | p22, t18 |
-| Hold | 8 ps uncertainty, every corner | partition +6.7 ps at SS, +10.6 ps at TT, +4.6 ps at FF after the second round (whole run); -8.0 ps at SS on three write-data port registers after the first | p22 |
-| Clock slew | 60 ps at TT | partition 107.3 ps on 19 register clock pins behind the write buffer's gates after the second round (25 after the first) | p22 |
-| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p22); top on p22's routed views: 2 router violations after 51 passes, M7 shorts between VDD and a tree leaf at the west partitions' edges (t24, flow's report) | p22, t24 |
-| SLVT share | at most 35% per level | partition 16.9% after the repair stage (p22, project's check); top 17.5% after its repair stage's swap (t22) | p22, t22 |
-| Cells, all levels | about 110,000 | partition 47,962 placed standard cells routed, 34,386 of them logic (p22, second round), 38,097 after synthesis | p22 |
+| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS at sign-off (p23); top 1.10% on VDD and 1.85% on VSS at sign-off, fed from the bump points (t25) | p23, t25 |
+| Register arrival at port registers | within 50 ps of the mean | partition port skew 45.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF at sign-off, and the project's check passes on every port group at SS and FF (p23); top 69.1 ps at SS (t25), 64.2 ps (t26), and the project's check fails on the top's scan-chain heads and EU3's reset synchronizer | p23, t25 |
+| Hold | 8 ps uncertainty, every corner | partition +11.8 ps at SS, +12.5 ps at TT, +3.3 ps at FF (whole run), under the 5 ps kept for flat timing at FF (p23); top +2.3 ps at FF in func and -13.3 ps at FF in shift on three AXI outputs (t25) | p23, t25 |
+| Clock slew | 60 ps at TT | partition 39.3 ps (p23's whole run); 107.3 ps on 19 pins on p22; the top passes (t25) | p23, t25 |
+| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p23); top the same (t25) | p23, t25 |
+| SLVT share | at most 35% per level | partition 16.9% of 48,060 cells, no SLVT scan flop (p23, project's check); top 3.7% of 25,344 cells (t25) | p23, t25 |
+| Cells, all levels | about 110,000 | partition 48,060 placed standard cells routed, 34,386 of them logic (p23), 38,089 after synthesis; top 25,344 (t25); 217,584 in all | p23, t25 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p22); the four-state check passes on the re-frozen RTL as Yosys elaborates it (44 signals, three reset orders); the top's chains not run on the re-frozen RTL | p22, `0244da8` |
-| Flat timing | every mode and corner | not run on the re-frozen RTL; in shift the check now leaves `scan_en` free so that registers behind clock gates are timed | |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p23) and the top's (20 chains, t25); the four-state check passes on the re-frozen RTL as Yosys elaborates it (44 signals, three reset orders) | p23, t25, `0244da8` |
+| Flat timing | every mode and corner | fails on p23 and t25: func setup -85.1 ps at the slow corner (scan input into partition 0), hold down to -42.5 ps (func, fast corner) and -41.1 ps (shift, fast corner) | p23, t25 |
 
 Open, by class:
 
-- Partition clock slew: 107.3 ps at TT on 19 register clock pins behind the
-  write buffer's gates, against 60 ps. The repair stage moves port registers
-  that sit far from the clock mean onto a leaf of their branch up to 30 um
-  away, and it judged those leaves' slew on the placement estimate before
-  their new route.
-- Top: no repaired database and no sign-off run on the re-frozen RTL. On p22's routed views
-  (t24) global routing overflowed on 4,208 edges in the strip under EU1,
-  where the send-return unit's logic and the 3,758 hold buffers of global
-  routing crowd round staging macro 2, which blocks M1 to M4 across the
-  strip. The router cleared that area and ended with two M7 shorts between
-  VDD and the tree leaf `clknet_5_1__leaf_clk_regs` at the west partitions'
-  edges; the top's repair stage, which routes such nets again, has not run
-  on it. The keep-out fault of t22 is gone.
-- Not done: flat timing, the top's scan shift, `make signoff` end to end
-  from a clean clone, the kit update's ECO on the frozen databases (its
-  stage ran on p22's first-round database, where its sign-off passed the
-  frozen table and missed hold by 3.7 ps on three port registers and clock
-  slew on 28 pins, and has yet to run on the second round's), and release
-  1.0.
-- Cells: 47,902 standard cells in the routed partition, so the whole design
-  stays far above the requirements' 110,000 (limits_planned_cells).
+- Top setup: -108.8 ps at SS in func on the nine paths from the top's scan
+  ports into the partitions' scan inputs (t25). The flow gave every scan
+  port path ten cycles, while func times these at the port budget. t26
+  times them at one cycle, and repair, which only sized cells on them, left
+  -54.4 ps.
+- Top output hold in shift: -13.3 ps at FF on three AXI read-response
+  outputs, which the flow times against `axi_clk` and sign-off in shift
+  against `clk` (t25). No fix yet.
+- Top port-register skew: 69.1 ps at SS, 60.1 ps at TT and 58.7 ps at FF
+  against 50 (t25), on the top's scan-chain heads, which the flow's list of
+  port registers leaves out, and on EU3's reset synchronizer. No fix yet.
+- Top slew: 776.9 ps at SS on EU3's synchronized reset, which is led round
+  EU3 (about 530 um) from one buffer (t25). t26's repeaters took it off the
+  list, and the worst is now partition 0's clock pin (325.3 ps), because one
+  BUFx12 drives all four partitions' clock pins.
+- Flat timing fails on p23 and t25 (figures in `signoff/pending`), with the
+  top's misses above and hold down to -42.5 ps.
+- Hold inside the partition is 3.3 ps at FF, under the 5 ps that the plan
+  keeps for flat timing (p23).
+- `make partition-eco` at this commit has not been run end to end; p23's
+  four rounds ran by hand under the scripts named in runs/closure.rst.
+- Not done: `make signoff` end to end from a clean clone, the top's kit
+  update, `make handoff` on these databases, and release 1.0.
+- Cells: 48,060 standard cells in the routed partition and 25,344 at the
+  routed top, so the whole design stays far above the requirements' 110,000
+  (limits_planned_cells).
 
 ## RTL freeze
 
