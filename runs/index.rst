@@ -885,7 +885,7 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - not measured
    * - t25
      - ``bergamot_grf``
-     - ``0372000``
+     - ``47e91cb``
      - repair stage on t24's routed database, p23's views, stage report
      - +2.1
      - 0
@@ -896,7 +896,7 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - not measured
    * - t25
      - ``bergamot_grf``
-     - ``0372000``
+     - ``47e91cb``
      - whole sign-off run, SIGNOFF OPEN (slack, clocks, electrical)
      - -108.8
      - -0.63

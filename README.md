@@ -26,9 +26,9 @@ OPEN, came from four write-data registers that the tree builder left on a
 trunk and from a leaf that the port-register moves had crowded. The stage now
 moves such registers to a leaf, splits a clock net whose buffer is already
 at its largest size, and sizes up the leaves of port registers that stay
-late. The first two rounds ran from `make partition-eco` at `0961c28`, the
-third and fourth with the same commands under the scripts of `0372000` and
-`5595224`. The recipe at this commit repeats the stage while its own report
+late. The first two rounds ran from `make partition-eco` started at
+`0961c28` (its second round read the scripts of `0372000`), the third and
+fourth by hand with the same commands under `0372000` and `5595224`. The recipe at this commit repeats the stage while its own report
 misses setup or hold, and it has not been run end to end, so it may not
 retrace those rounds exactly.
 
