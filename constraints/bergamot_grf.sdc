@@ -104,6 +104,11 @@ set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+if {$top_mode eq "flow"} {
+  # shift clocks the AXI registers from clk and times their outputs against
+  # it, so the flow adds that hold check (-13.3 ps at FF in shift on t25)
+  set_output_delay {*}$outside -min 0 -add_delay $axi_outputs
+}
 
 # divider phase and scan
 set_output_delay {*}$outside -max $other_budget [get_ports axi_phase]

@@ -205,7 +205,27 @@ proc add_repeaters {min_detour min_run cell} {
   return $added
 }
 
+# scan-chain heads
+# Sign-off counts the registers that the scan inputs reach among the port
+# registers, and the top's chain heads sat 69 ps after the mean at SS and 64
+# ps before it (t25, t26). The flow's list leaves the scan ports out, so the
+# heads are moved and their leaves sized here with the other port registers.
+proc scan_head_pins {} {
+  set registers [get_fanout -from [get_ports scan_in*] -endpoints_only -only_cells -flat]
+  set pins {}
+  foreach cell $registers {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [get_pins -of_objects $cell -filter "direction == input && name == CLK"]
+    }
+  }
+  return $pins
+}
+
 proc level_repair_steps {} {
+  set pins [concat [port_register_pins] [scan_head_pins]]
+  utl::info FLW 926 "scan-chain heads: [llength [scan_head_pins]], [pull_port_registers $pins 35 30] port registers moved"
+  utl::info FLW 927 "[hurry_late_port_leaves $pins 45] leaf buffers of late port registers sized up"
   utl::info FLW 925 "[add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L] repeaters on nets led round a partition"
 }
 
