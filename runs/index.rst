@@ -916,6 +916,17 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - not measured
      - not measured
+   * - t27
+     - ``bergamot_grf``
+     - ``5e5855d``
+     - as t26, with scan-chain heads as port registers and the AXI outputs' hold against clk, sign-off timing checks only
+     - -52.7
+     - -0.15
+     - +3.0 (FF)
+     - 0
+     - 0
+     - not measured
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). The partition's figures come from the whole run on

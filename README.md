@@ -41,10 +41,15 @@ partition's level among them. Three checks stay open: slack (-108.8 ps of
 setup at SS on the top's scan ports into the partitions' scan inputs, and
 -13.3 ps of output hold at FF in shift on three AXI outputs), clocks
 (port-register skew 69.1 ps at SS on the top's scan-chain heads) and
-electrical (776.9 ps of slew on EU3's reset, which is led round EU3). A second repair stage (run t26) timed the scan-input paths at one
-cycle and put repeaters on the reset: its timing checks read -54.4 ps of
-setup and 64.2 ps of skew, and the worst slew moved to partition 0's clock
-pin (325.3 ps), which one buffer drives with the other three.
+electrical (776.9 ps of slew on EU3's reset, which is led round EU3).
+Two more repair stages on t24's database (runs t26 and t27) timed the
+scan-input paths at one cycle, put repeaters on the reset, counted the
+top's scan-chain heads among the port registers and checked the AXI
+outputs' hold against `clk`. t27's timing checks read -52.7 ps of setup on
+the scan-input paths, hold met everywhere, 64.3 ps of port-register skew on
+one early chain head, and slew over the limit on three pins, partition 0's
+clock pin among them (325.3 ps), which one buffer drives with the other
+three. Neither has a whole sign-off run.
 
 The kit update's ECO on p23 ended SIGNOFF PASS on
 `signoff/grf_partition_eco.toml` (setup +8.3 ps at SS with the raised
@@ -61,12 +66,12 @@ column.
 | Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p23's whole run); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t25) | p23, t25 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
 | Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS) | p23, `5595224` |
-| Core clock, top, func | 1.0 GHz and 500 MHz | sign-off -108.8 ps at SS and -2.6 ps at TT on the scan ports into the partitions' scan inputs, every other path met (whole run, t25); -54.4 ps at SS after the second repair stage (t26, timing checks only) | t25, t26 |
+| Core clock, top, func | 1.0 GHz and 500 MHz | sign-off -108.8 ps at SS and -2.6 ps at TT on the scan ports into the partitions' scan inputs, every other path met (whole run, t25); -52.7 ps at SS after the third repair stage (t27, timing checks only) | t25, t27 |
 | Partition utilization | 52% | 50.9% at sign-off after routing and repair (p22); 49.8% placed on `43d001d`; core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p22 |
 | Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20, CI at `bacdbe4` |
 | Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS at sign-off (p23); top 1.10% on VDD and 1.85% on VSS at sign-off, fed from the bump points (t25) | p23, t25 |
 | Register arrival at port registers | within 50 ps of the mean | partition port skew 45.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF at sign-off, and the project's check passes on every port group at SS and FF (p23); top 69.1 ps at SS (t25), 64.2 ps (t26), and the project's check fails on the top's scan-chain heads and EU3's reset synchronizer | p23, t25 |
-| Hold | 8 ps uncertainty, every corner | partition +11.8 ps at SS, +12.5 ps at TT, +3.3 ps at FF (whole run), under the 5 ps kept for flat timing at FF (p23); top +2.3 ps at FF in func and -13.3 ps at FF in shift on three AXI outputs (t25) | p23, t25 |
+| Hold | 8 ps uncertainty, every corner | partition +11.8 ps at SS, +12.5 ps at TT, +3.3 ps at FF (whole run), under the 5 ps kept for flat timing at FF (p23); top +2.3 ps at FF in func and -13.3 ps at FF in shift on three AXI outputs (t25), +3.0 ps everywhere on t27 (timing checks only) | p23, t25, t27 |
 | Clock slew | 60 ps at TT | partition 39.3 ps (p23's whole run); 107.3 ps on 19 pins on p22; the top passes (t25) | p23, t25 |
 | Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p23); top the same (t25) | p23, t25 |
 | SLVT share | at most 35% per level | partition 16.9% of 48,060 cells, no SLVT scan flop (p23, project's check); top 3.7% of 25,344 cells (t25) | p23, t25 |
@@ -79,15 +84,17 @@ Open, by class:
 
 - Top setup: -108.8 ps at SS in func on the nine paths from the top's scan
   ports into the partitions' scan inputs (t25). The flow gave every scan
-  port path ten cycles, while func times these at the port budget. t26
-  times them at one cycle, and repair, which only sized cells on them, left
-  -54.4 ps.
+  port path ten cycles, while func times these at the port budget. Since
+  t26 they are timed at one cycle, and repair, which only sized cells on
+  them, left -52.7 ps (t27).
 - Top output hold in shift: -13.3 ps at FF on three AXI read-response
-  outputs, which the flow times against `axi_clk` and sign-off in shift
-  against `clk` (t25). No fix yet.
+  outputs, which the flow timed against `axi_clk` only (t25). t27 checks
+  them against `clk` as well, and hold passes there.
 - Top port-register skew: 69.1 ps at SS, 60.1 ps at TT and 58.7 ps at FF
   against 50 (t25), on the top's scan-chain heads, which the flow's list of
-  port registers leaves out, and on EU3's reset synchronizer. No fix yet.
+  port registers left out, and on EU3's reset synchronizer. t27 moved the
+  late head; the early one (64.3 ps at SS) lay inside the stage's window in
+  its own estimate.
 - Top slew: 776.9 ps at SS on EU3's synchronized reset, which is led round
   EU3 (about 530 um) from one buffer (t25). t26's repeaters took it off the
   list, and the worst is now partition 0's clock pin (325.3 ps), because one
