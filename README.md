@@ -97,8 +97,9 @@ Open, by class:
   its own estimate.
 - Top slew: 776.9 ps at SS on EU3's synchronized reset, which is led round
   EU3 (about 530 um) from one buffer (t25). t26's repeaters took it off the
-  list, and the worst is now partition 0's clock pin (325.3 ps), because one
-  BUFx12 drives all four partitions' clock pins.
+  list. On t27 three pins stay over: 337.2 ps after partition 1's
+  `scan_out[0]` and 325.3 ps on partition 0's clock pin, because one BUFx12
+  drives all four partitions' clock pins.
 - Flat timing fails on p23 and t25 (figures in `signoff/pending`), with the
   top's misses above and hold down to -42.5 ps.
 - Hold inside the partition is 3.3 ps at FF, under the 5 ps that the plan
