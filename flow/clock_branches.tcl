@@ -57,6 +57,23 @@ proc port_register_pins {} {
   return $pins
 }
 
+# the port registers' clock arrivals around their mean, in ps at the loaded
+# corner with the latest arrival, as sign-off's window counts them
+proc port_register_spread {pins} {
+  set mean [clock_arrival $pins]
+  set early 0.0
+  set late 0.0
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set early [expr {min($early, $arrival - $mean)}]
+    set late [expr {max($late, $arrival - $mean)}]
+  }
+  return [list $mean $early $late]
+}
+
 proc pin_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {

@@ -86,10 +86,13 @@ check-floorplan-partition:
 
 # A scripted stage on the routed database, then the final report and GDS of
 # the changed copy (variant eco). The stage runs again while its own report on
-# the new routes shows a setup or hold miss, up to four rounds: its new routes
-# moved clock arrivals enough to leave write-data port registers of entry 3
-# short of hold after the first round of p22 (8 ps at sign-off) and after the
-# second of p23 (2 ps), and each round repairs them on the last routes'
+# the new routes shows a setup miss, less than the 5 ps of hold that flat
+# timing needs, or port registers clocked more than 45 ps from their mean, up
+# to six rounds: its new routes moved clock
+# arrivals enough to leave write-data port registers of entry 3 short of hold
+# after the first round of p22 (8 ps at sign-off) and after the second of p23
+# (2 ps), and p24's fourth round met setup and hold with entry 0's write-data
+# registers 66.7 ps late at SS. Each round repairs them on the last routes'
 # parasitics.
 PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
@@ -101,11 +104,16 @@ $(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
 	mkdir -p $(PARTITION_ECO)
 	cp $(PARTITION_BASE)/6_1_fill.odb $(PARTITION_BASE)/6_1_fill.sdc $(PARTITION_ECO)/
 	cp $(PARTITION_WORK)/reports/asap7/grf_partition/base/5_route_drc.rpt $(PARTITION_ECO)/
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6; do \
+	  log=$(PARTITION_WORK)/logs/asap7/grf_partition/eco/6_0_eco_$$round.log; \
 	  $(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
 	  cp $(PARTITION_WORK)/reports/asap7/grf_partition/eco/6_0_eco_drc.rpt $(PARTITION_ECO)/5_route_drc.rpt; \
-	  if grep -qE 'FLW-0550\] repaired: setup WNS [0-9.]+ ps, hold WNS [0-9.]+ ps' \
-	    $(PARTITION_WORK)/logs/asap7/grf_partition/eco/6_0_eco_$$round.log; then break; fi; \
+	  grep -q 'FLW-0588\] repaired: port-register clock from' $$log || { echo "no port-register report in $$log"; exit 1; }; \
+	  grep -q 'FLW-0550\] repaired: setup WNS' $$log || { echo "no repaired timing report in $$log"; exit 1; }; \
+	  if grep -E 'FLW-0550\] repaired:|FLW-0588\] repaired:' $$log | awk '\
+	      /FLW-0550/ { for (i = 1; i <= NF; i++) { if ($$(i + 1) == "WNS" && $$i == "setup") s = $$(i + 2) + 0; if ($$(i + 1) == "WNS" && $$i == "hold") h = $$(i + 2) + 0 } } \
+	      /FLW-0588/ { for (i = 1; i <= NF; i++) if ($$i == "from") { e = $$(i + 1); l = $$(i + 3) } } \
+	      END { exit !(s >= 0 && h >= 5 && e >= -45 && l <= 45) }'; then break; fi; \
 	done
 	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
 	$(PARTITION_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -246,7 +246,10 @@ proc move_trunk_registers {} {
 # Port registers that stay more than window ps after the mean, with no leaf
 # nearer the mean within reach, get their leaf buffer one size larger. Entry
 # 0's write-data leaf was 58 ps late in the stage's estimate after p23's third
-# round, and sign-off read 51.2 ps at SS against a window of 50.
+# round, and sign-off read 51.2 ps at SS against a window of 50. A leaf
+# buffer that is already at its largest size is split instead: p24's four
+# rounds left entry 0's write-data registers 66.7 ps late at SS behind a leaf
+# that could grow no further.
 proc hurry_late_port_leaves {pins window} {
   set db [ord::get_db]
   set mean [clock_arrival $pins]
@@ -265,6 +268,13 @@ proc hurry_late_port_leaves {pins window} {
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
     if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+      continue
+    }
+    if {$drive >= 16} {
+      if {[split_clock_net [[$inst findITerm Y] getNet]]} {
+        utl::info FLW 589 "$name: $master at its largest size, its net split for late port registers"
+        incr resized
+      }
       continue
     }
     foreach size {4 6 8 12 16} {
