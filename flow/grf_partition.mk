@@ -87,8 +87,9 @@ check-floorplan-partition:
 # A scripted stage on the routed database, then the final report and GDS of
 # the changed copy (variant eco). The stage runs again while its own report on
 # the new routes shows a setup miss, less than the 5 ps of hold that flat
-# timing needs, or port registers clocked more than 45 ps from their mean, up
-# to six rounds: its new routes moved clock
+# timing needs, or port registers clocked more than 43 ps from their mean
+# (the kit update, which keeps the tree, added 3.8 ps on p23), up to six
+# rounds: its new routes moved clock
 # arrivals enough to leave write-data port registers of entry 3 short of hold
 # after the first round of p22 (8 ps at sign-off) and after the second of p23
 # (2 ps), and p24's fourth round met setup and hold with entry 0's write-data
@@ -113,7 +114,7 @@ $(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
 	  if grep -E 'FLW-0550\] repaired:|FLW-0588\] repaired:' $$log | awk '\
 	      /FLW-0550/ { for (i = 1; i <= NF; i++) { if ($$(i + 1) == "WNS" && $$i == "setup") s = $$(i + 2) + 0; if ($$(i + 1) == "WNS" && $$i == "hold") h = $$(i + 2) + 0 } } \
 	      /FLW-0588/ { for (i = 1; i <= NF; i++) if ($$i == "from") { e = $$(i + 1); l = $$(i + 3) } } \
-	      END { exit !(s >= 0 && h >= 5 && e >= -45 && l <= 45) }'; then break; fi; \
+	      END { exit !(s >= 0 && h >= 5 && e >= -43 && l <= 43) }'; then break; fi; \
 	done
 	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
 	$(PARTITION_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -43,7 +43,7 @@ global_route -start_incremental
 # Gated branches are balanced on the routed parasitics first, since the port
 # budgets and hold depend on them. Registers left on a trunk move to its
 # nearest leaf, port registers more than 35 ps from their mean then move to a
-# leaf nearby, as after the tree, the leaves of those still over 40 ps late
+# leaf nearby, as after the tree, the leaves of those still over 38 ps late
 # are sized up, and clock drivers whose register pins are
 # over 60 ps at the slow corner are sized up, or split when at their largest
 # size, in up to three passes. Logic cells
@@ -55,7 +55,7 @@ balance_gated_branches 15
 utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
-utl::info FLW 586 "[hurry_late_port_leaves $port_pins 40] leaf buffers of late port registers sized up"
+utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
 if {[info procs ::level_repair_steps] ne ""} {
   ::level_repair_steps
 }
@@ -156,7 +156,8 @@ read_port_budgets
 report_repair_state "repaired"
 # The port-register window (sign-off: 50 ps from the mean at every corner)
 # is judged on the new routes too, and the recipe repeats the stage while
-# this estimate is more than 45 ps from the mean: p23's estimate of 50.0 ps
-# read 45.8 ps at sign-off.
+# this estimate is more than 43 ps from the mean: p23's estimate of 50.0 ps
+# read 45.8 ps at sign-off, and its kit update, which may not change the
+# tree, 49.6 ps.
 lassign [port_register_spread [port_register_pins]] mean early late
 utl::info FLW 588 "repaired: port-register clock from [format %.1f $early] to [format %.1f $late] ps around the mean of [format %.1f $mean] ps"
