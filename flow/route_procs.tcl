@@ -192,6 +192,90 @@ proc balance_gated_branches {tolerance} {
   }
 }
 
+# port registers behind a clock gate
+# The gated branches are balanced on their mean against the ungated
+# registers', but the window that the port budgets assume counts from the
+# port registers' mean. After p25's first round entry 0's branch had its mean
+# 6.7 ps after the ungated one, and its write-data registers lay 35 to 69 ps
+# after the port registers' mean, behind a delay buffer of about 28 ps that
+# the tree stage had put after the gate. A branch whose port registers reach
+# more than window ps past the mean loses its delay buffers, last first,
+# while its earliest port register stays within the window, and one whose
+# port registers lie more than window ps early gets a delay buffer while its
+# latest stays within it. Timing is estimated again after each change, with
+# the routed parasitics read over the estimate.
+proc center_gated_port_registers {pins window spef} {
+  set block [ord::get_db_block]
+  set gate_of {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach name [branch_registers [[$inst findITerm GCLK] getNet]] {
+        dict set gate_of $name $inst
+      }
+    }
+  }
+  set by_gate {}
+  foreach pin $pins {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $gate_of $name]} {
+      dict lappend by_gate [[dict get $gate_of $name] getName] $pin
+    }
+  }
+  set changed 0
+  dict for {gate_name gate_pins} $by_gate {
+    set gate [$block findInst $gate_name]
+    set base [string map {\\ "" . _ [ _ ] _} $gate_name]
+    for {set step 0} {$step < 4} {incr step} {
+      set mean [clock_arrival $pins]
+      set arrivals [lmap pin $gate_pins {
+        set arrival [pin_arrival $pin]
+        expr {$arrival eq "" ? [continue] : $arrival - $mean}
+      }]
+      if {![llength $arrivals]} {
+        utl::warn FLW 578 "$gate_name: no clock arrival at its port registers"
+        break
+      }
+      set early [tcl::mathfunc::min {*}$arrivals]
+      set late [tcl::mathfunc::max {*}$arrivals]
+      set worst [expr {max(-$early, $late)}]
+      # a change must narrow the branch's worst distance from the mean
+      if {$late > $window} {
+        set stages [lsort -decreasing -dictionary [lmap inst [$block getInsts] {
+          expr {[string match ${base}_*delay_* [$inst getName]] ? [$inst getName] : [continue]}
+        }]]
+        if {![llength $stages]} {
+          break
+        }
+        set stage [$block findInst [lindex $stages 0]]
+        set delay [expr {[pin_arrival [get_pins [$stage getName]/Y]] - [pin_arrival [get_pins [$stage getName]/A]]}]
+        if {max($delay - $early, $late - $delay) >= $worst} {
+          break
+        }
+        bypass_buffer $stage
+        set action "[lindex $stages 0] ([format %.1f $delay] ps) taken out"
+      } elseif {$early < -$window} {
+        # a BUFx4 after a gate took about 28 ps on p25
+        if {max(-28 - $early, $late + 28) >= $worst} {
+          break
+        }
+        set net [[$gate findITerm GCLK] getNet]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+          -buffer_name ${base}_port_delay_$step -net_name ${base}_port_delayed_$step
+        set action "delay buffer added after the gate"
+      } else {
+        break
+      }
+      estimate_parasitics -placement
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+      }
+      utl::info FLW 579 "$gate_name: port registers [format %.1f $early] to [format %.1f $late] ps from their mean of [format %.1f $mean] ps, $action"
+      incr changed
+    }
+  }
+  return $changed
+}
+
 # registers on a trunk
 # The tree builder left four write-data registers on the net that feeds the
 # leaf buffers of their write-buffer entry, 75 um from its driver, and their

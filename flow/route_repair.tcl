@@ -42,7 +42,9 @@ global_route -start_incremental
 # gated branches, clock slew and SLVT
 # Gated branches are balanced on the routed parasitics first, since the port
 # budgets and hold depend on them. Registers left on a trunk move to its
-# nearest leaf, port registers more than 35 ps from their mean then move to a
+# nearest leaf, gated branches of port registers lose or gain delay buffers
+# where that narrows their distance from the port registers' mean, port
+# registers more than 35 ps from their mean then move to a
 # leaf nearby, as after the tree, the leaves of those still over 38 ps late
 # are sized up, and clock drivers whose register pins are
 # over 60 ps at the slow corner are sized up, or split when at their largest
@@ -54,6 +56,7 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 balance_gated_branches 15
 utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
+utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
 utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
 if {[info procs ::level_repair_steps] ne ""} {
