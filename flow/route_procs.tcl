@@ -125,7 +125,11 @@ proc bypass_buffer {buffer} {
 # (p16b). A branch more than tolerance ps early gets delay buffers after its
 # gate, and one that is late loses the delay buffers that the tree stage gave
 # it.
-proc balance_gated_branches {tolerance} {
+proc balance_gated_branches {tolerance {port_pins {}}} {
+  set port_names {}
+  foreach pin $port_pins {
+    dict set port_names [get_full_name $pin] 1
+  }
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
@@ -180,8 +184,19 @@ proc balance_gated_branches {tolerance} {
       incr removed
     }
 
-    # early: delay buffers after the gate
-    while {$target - $arrival > $tolerance && $added < 8} {
+    # early: delay buffers after the gate, except on a branch that holds
+    # port registers, which center_gated_port_registers places against the
+    # port registers' mean instead. p25's third round found the branches
+    # that its second had moved there early here, and insert_buffer stopped
+    # on the routed parasitics (EST-0104).
+    set holds_ports 0
+    foreach pin $pins {
+      if {[dict exists $port_names [get_full_name $pin]]} {
+        set holds_ports 1
+        break
+      }
+    }
+    while {!$holds_ports && $target - $arrival > $tolerance && $added < 8} {
       set net [[$gate findITerm GCLK] getNet]
       insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name ${base}_route_delay_$added -net_name ${base}_route_delayed_$added

@@ -53,9 +53,9 @@ global_route -start_incremental
 # to 33% of the cells (the limit is 35%), ahead of repair.
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
-balance_gated_branches 15
-utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 set port_pins [port_register_pins]
+balance_gated_branches 15 $port_pins
+utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
 utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
 utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
