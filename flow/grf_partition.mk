@@ -94,7 +94,9 @@ check-floorplan-partition:
 # after the first round of p22 (8 ps at sign-off) and after the second of p23
 # (2 ps), and p24's fourth round met setup and hold with entry 0's write-data
 # registers 66.7 ps late at SS. Each round repairs them on the last routes'
-# parasitics.
+# parasitics. A round that leaves hold and the port registers' spread as
+# the round before ends the loop: p25's third and fourth rounds both left
+# hold at +4.5 ps on an endpoint that hold repair did not change.
 PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
 PARTITION_ECO_STAMP = $(PARTITION_ECO)/eco.$(shell cat flow/grf_partition/eco.tcl flow/route_repair.tcl flow/route_procs.tcl flow/clock_branches.tcl flow/vt_swap.tcl | sha1sum | cut -c1-16)
@@ -115,6 +117,9 @@ $(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
 	      /FLW-0550/ { for (i = 1; i <= NF; i++) { if ($$(i + 1) == "WNS" && $$i == "setup") s = $$(i + 2) + 0; if ($$(i + 1) == "WNS" && $$i == "hold") h = $$(i + 2) + 0 } } \
 	      /FLW-0588/ { for (i = 1; i <= NF; i++) if ($$i == "from") { e = $$(i + 1); l = $$(i + 3) } } \
 	      END { exit !(s >= 0 && h >= 5 && e >= -43 && l <= 43) }'; then break; fi; \
+	  figures=$$(grep -E 'FLW-0550\] repaired:|FLW-0588\] repaired:' $$log | sed -E 's/setup (WNS|TNS) [-0-9.]+ ps//g'); \
+	  if [ "$$figures" = "$$last_figures" ]; then echo "round $$round left hold and the port registers as the round before; the stage stops"; break; fi; \
+	  last_figures=$$figures; \
 	done
 	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
 	$(PARTITION_ORFS) FLOW_VARIANT=eco do-6_report do-gds
