@@ -972,10 +972,43 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 112 (pass 25, unfinished)
      - not measured
      - not measured
+   * - p25
+     - ``grf_partition``
+     - ``c453dfd`` to ``34314e4``
+     - empty build folder, repair stage in four rounds with the port registers' window, stage report
+     - +30.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - not measured
+     - not measured
+   * - p25
+     - ``grf_partition``
+     - ``34314e4``
+     - whole sign-off run, 26 passed, FAIL only on the stale pending row for p24's skew (port skew 37.6 ps at SS)
+     - +30.6
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - not measured
+     - not measured
+   * - t29
+     - ``bergamot_grf``
+     - ``c0d9130``
+     - t28 again at five threads on p25's base views: tree, global route (south-strip congestion); detailed route stopped at 222 violations
+     - not measured
+     - not measured
+     - not measured
+     - 3,864
+     - 222 (stopped after about 70 minutes)
+     - not measured
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). The partition's figures come from the whole run on
-p24's whole run (SIGNOFF FAIL on port skew) and p24's kit update, and the top's from its whole run on t25.
+p25's whole runs and p24's kit update, and the top's from its whole run on t25.
 
 Records:
 
@@ -985,4 +1018,4 @@ Records:
 * Partition clock tree and routing: runs p4 to p10.
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
-* Closure of the re-frozen partition: runs p14 to p24, t21, t22, t22b and t24 to t28, and the kit updates on p22, p23 and p24.
+* Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t29, and the kit updates on p22, p23 and p24.

@@ -16,18 +16,18 @@ bergamot_grf,timed_endpoints,18404
 bergamot_grf,wire_length_um,238117
 grf_partition,bench_read_latency_cycles,5
 grf_partition,bench_reads_per_eu_cycle,1.898
-grf_partition,cell_area_um2,6934.99
+grf_partition,cell_area_um2,7007.13
 grf_partition,core_area_um2,38335.4
 grf_partition,die_area_um2,40076
 grf_partition,excepted_endpoints,0
 grf_partition,exceptions,2
-grf_partition,hold_slack_ns,0.002628
+grf_partition,hold_slack_ns,0.0045
 grf_partition,period_ns,1
-grf_partition,power_mw,100.244
-grf_partition,setup_slack_ns,0.027819
+grf_partition,power_mw,100.318
+grf_partition,setup_slack_ns,0.030635
 grf_partition,synth_cells,38089
 grf_partition,timed_endpoints,33732
-grf_partition,wire_length_um,753162
+grf_partition,wire_length_um,754575
 grf_partition_eco,bench_read_latency_cycles,5
 grf_partition_eco,bench_reads_per_eu_cycle,1.898
 grf_partition_eco,cell_area_um2,6938.37

@@ -14,16 +14,24 @@ SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
 ## Status
 
-The partition is not signed off at this commit. Rebuilt from an empty build
-folder with `make partition-eco-views` (run p24, commit `7f6216e`, twelve
-threads), its whole sign-off run ended SIGNOFF FAIL on one check, clocks:
-port-register skew 66.7 ps at SS (eight write-data registers of write-buffer
-entry 0, limit 50 ps). Every other check passed (26), with setup +27.8 ps at
-SS and hold +2.6 ps at FF. Run p23, routed by hand from p22's database in four
-rounds, had ended SIGNOFF PASS; the committed recipe reaches the same routed
-database as p22 (same wire length and slack before its repair stage) but its
-four rounds of the repair stage do not retrace p23's. The top is not signed
-off. The RTL is re-frozen at `43d001d` (see below).
+Run p25 rebuilt the partition from an empty build folder (routed base at
+`e3aa2f4`, twelve threads) and ran its repair stage in four rounds at ten
+threads (`c453dfd` to `34314e4`, records in runs/closure.rst). The stage now
+judges the port registers' clock window on its new routes, takes the delay
+buffers after the write buffer's clock gates out where that centres their
+port registers on the mean, and repeats while the window, setup or the 5 ps
+of hold for flat timing is missed, stopping when a round changes nothing.
+Its whole sign-off run passed every check of the design: port-register skew
+37.6 ps at SS (p24: 66.7 ps), setup +30.6 ps at SS, hold +4.5 ps at FF, clock
+slew 47.5 ps at TT, power 100.3 mW. It ended SIGNOFF FAIL only because the
+pending row for p24's skew no longer had anything to cover; with the row
+removed the run was started again on the same database, and its verdict is
+given in runs/closure.rst (section "Run p25"). The first two rounds ran from
+`make partition-eco`, the third and fourth by the recipe's own commands after
+a fix to the branch balance, and the rule that ended the loop after the
+fourth round was committed before the final report, so `make partition-eco`
+at this commit has not been run end to end. The top is not signed off. The
+RTL is re-frozen at `43d001d` (see below).
 
 p23 is p22's routed database (RTL `43d001d`, routed with the scripts of
 `915c407`) after four rounds of the repair stage on the routed database
@@ -62,8 +70,8 @@ The kit update's ECO on p23 ended SIGNOFF PASS on
 capacitance, frozen table unchanged, no banned cell). Run again on p24
 (`make partition-kit-views`), it ended SIGNOFF FAIL on the same clocks item
 (port-register skew 71.5 ps at SS, 11 registers of entry 0), with setup
-+11.4 ps at SS and every other check passed (27). The top's kit update has
-not run.
++11.4 ps at SS and every other check passed (27). The kit update has not
+run on p25, the new frozen partition, and the top's kit update has not run.
 
 Run t28 takes the top through the flow again with the scripts of `7f6216e`:
 the scan ports of EU0's and EU3's chains at the spine head, the partitions'
@@ -75,7 +83,12 @@ routing overflowed on 3,864 edges and its hold repair stopped at -24.2 ps on
 `u_send_return.ready` after 63 minutes. Its detailed route had not ended
 (112 violations after 25 passes) when this commit was made, so t28 has no
 routed database, repair stage or sign-off run yet. Its stages up to routing
-read p24's views before the partition's repair stage (base variant). Each miss stands in `signoff/pending` with its figure and
+read p24's views before the partition's repair stage (base variant). Run
+t29 repeated t28 on p25's base views up to the same tree and global-route
+figures and placed 2,729 of the overflow in the south strip round staging
+macros 2 and 3; its detailed route, at five threads on its own share of the
+cores, reached 222 violations in about 70 minutes (t28: 112 after 3 h 30
+min) and was stopped to free the cores for p25's sign-off. Each miss stands in `signoff/pending` with its figure and
 cause. The table's figures come from the runs and commits in its last
 column.
 
@@ -86,14 +99,14 @@ column.
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
 | Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p23's whole run); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t25) | p23, t25 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS, p23); +27.8 ps at SS on the rebuild (whole run, SIGNOFF FAIL on port skew, p24) | p23, `5595224`; p24, `7f6216e` |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS, p23); +27.8 ps at SS on the rebuild (whole run, SIGNOFF FAIL on port skew, p24); +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (whole run, p25) | p23, `5595224`; p24, `7f6216e`; p25, `34314e4` |
 | Core clock, top, func | 1.0 GHz and 500 MHz | sign-off -108.8 ps at SS and -2.6 ps at TT on the scan ports into the partitions' scan inputs, every other path met (whole run, t25); -52.7 ps at SS after the third repair stage (t27, timing checks only) | t25, t27 |
 | Partition utilization | 52% | 50.9% at sign-off after routing and repair (p22); 49.8% placed on `43d001d`; core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p22 |
 | Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20, CI at `bacdbe4` |
 | Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS at sign-off (p23); top 1.10% on VDD and 1.85% on VSS at sign-off, fed from the bump points (t25) | p23, t25 |
-| Register arrival at port registers | within 50 ps of the mean | partition port skew 45.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF at sign-off, and the project's check passes on every port group at SS and FF (p23); 66.7 ps at SS on the rebuild, 8 write-data registers of entry 0 over (p24); top 69.1 ps at SS (t25), 64.2 ps (t26), and the project's check fails on the top's scan-chain heads and EU3's reset synchronizer | p23, t25 |
-| Hold | 8 ps uncertainty, every corner | partition +11.8 ps at SS, +12.5 ps at TT, +3.3 ps at FF (whole run), under the 5 ps kept for flat timing at FF (p23), +2.6 ps at FF (p24); top +2.3 ps at FF in func and -13.3 ps at FF in shift on three AXI outputs (t25), +3.0 ps everywhere on t27 (timing checks only) | p23, t25, t27 |
-| Clock slew | 60 ps at TT | partition 39.3 ps (p23's whole run); 107.3 ps on 19 pins on p22; the top passes (t25) | p23, t25 |
+| Register arrival at port registers | within 50 ps of the mean | partition port skew 45.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF at sign-off, and the project's check passes on every port group at SS and FF (p23); 66.7 ps at SS on the rebuild, 8 write-data registers of entry 0 over (p24); 37.6 ps at SS, 31.3 ps at TT, 29.9 ps at FF, none over (p25); top 69.1 ps at SS (t25), 64.2 ps (t26), and the project's check fails on the top's scan-chain heads and EU3's reset synchronizer | p23, p25, t25 |
+| Hold | 8 ps uncertainty, every corner | partition +11.8 ps at SS, +12.5 ps at TT, +3.3 ps at FF (whole run), under the 5 ps kept for flat timing at FF (p23), +2.6 ps at FF (p24), +16.4 ps at SS, +14.4 ps at TT, +4.5 ps at FF (p25); top +2.3 ps at FF in func and -13.3 ps at FF in shift on three AXI outputs (t25), +3.0 ps everywhere on t27 (timing checks only) | p23, t25, t27 |
+| Clock slew | 60 ps at TT | partition 39.3 ps (p23's whole run), 47.5 ps (p25's whole run); 107.3 ps on 19 pins on p22; the top passes (t25) | p23, p25, t25 |
 | Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p23); top the same (t25) | p23, t25 |
 | SLVT share | at most 35% per level | partition 16.9% of 48,060 cells, no SLVT scan flop (p23, project's check); top 3.7% of 25,344 cells (t25) | p23, t25 |
 | Cells, all levels | about 110,000 | partition 48,060 placed standard cells routed, 34,386 of them logic (p23), 38,089 after synthesis; top 25,344 (t25); 217,584 in all | p23, t25 |
@@ -123,16 +136,20 @@ Open, by class:
   drives all four partitions' clock pins.
 - Flat timing fails on p23 and t25 (figures in `signoff/pending`), with the
   top's misses above and hold down to -42.5 ps.
-- Hold inside the partition is 3.3 ps at FF, under the 5 ps that the plan
-  keeps for flat timing (p23).
-- Partition port-register skew: 66.7 ps at SS on p24, the committed
-  recipe's rebuild (write-buffer entry 0's write-data leaf), 71.5 ps after
-  its kit update. p23, whose rounds ran by hand, passed at 45.8 ps.
-- The top's run t28 on the new scripts stopped in detailed routing; the
-  top's figures in the table are from t25 and t27, on the old pin places.
+- Hold inside the partition is 4.5 ps at FF on bank 2's write data (p25),
+  under the 5 ps that the plan keeps for flat timing; the repair stage's
+  hold repair left that endpoint unchanged in its last two rounds.
+- The kit update on p25 has not run; on p24 it failed port-register skew
+  (71.5 ps). p25's setup at SS is +30.6 ps, and the update took 19.3 ps of
+  setup and added 3.8 ps of skew on p23.
+- The top's runs t28 and t29 on the new scripts stopped in detailed
+  routing; the top's figures in the table are from t25 and t27, on the old
+  pin places. Global routing overflows in the south strip round staging
+  macros 2 and 3 (t29).
 - Not done: `make signoff` end to end (the partition's half ran from an
-  empty build folder as p24), the top's kit update, `make handoff` on these
-  databases, and release 1.0.
+  empty build folder as p24 and p25), `make partition-eco` end to end at
+  this commit, the top's kit update, `make handoff` on these databases, and
+  release 1.0.
 - Cells: 48,060 standard cells in the routed partition and 25,344 at the
   routed top, so the whole design stays far above the requirements' 110,000
   (limits_planned_cells).
