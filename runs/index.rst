@@ -994,6 +994,17 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - not measured
      - not measured
+   * - p25
+     - ``grf_partition``
+     - ``a1fe59c``
+     - whole sign-off run again with that row removed, SIGNOFF PASS (27 passed)
+     - +30.6
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - not measured
+     - not measured
    * - t29
      - ``bergamot_grf``
      - ``c0d9130``

@@ -25,8 +25,9 @@ Its whole sign-off run passed every check of the design: port-register skew
 37.6 ps at SS (p24: 66.7 ps), setup +30.6 ps at SS, hold +4.5 ps at FF, clock
 slew 47.5 ps at TT, power 100.3 mW. It ended SIGNOFF FAIL only because the
 pending row for p24's skew no longer had anything to cover; with the row
-removed the run was started again on the same database, and its verdict is
-given in runs/closure.rst (section "Run p25"). The first two rounds ran from
+removed, a second whole run on the same database ended SIGNOFF PASS
+(`signoff run --record signoff/grf_partition.toml`, 27 passed, at
+`a1fe59c`'s files). The first two rounds ran from
 `make partition-eco`, the third and fourth by the recipe's own commands after
 a fix to the branch balance, and the rule that ended the loop after the
 fourth round was committed before the final report, so `make partition-eco`
@@ -99,7 +100,7 @@ column.
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
 | Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p23's whole run); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t25) | p23, t25 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS, p23); +27.8 ps at SS on the rebuild (whole run, SIGNOFF FAIL on port skew, p24); +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (whole run, p25) | p23, `5595224`; p24, `7f6216e`; p25, `34314e4` |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS, p23); +27.8 ps at SS on the rebuild (whole run, SIGNOFF FAIL on port skew, p24); +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (whole run, SIGNOFF PASS, p25) | p23, `5595224`; p24, `7f6216e`; p25, `34314e4` |
 | Core clock, top, func | 1.0 GHz and 500 MHz | sign-off -108.8 ps at SS and -2.6 ps at TT on the scan ports into the partitions' scan inputs, every other path met (whole run, t25); -52.7 ps at SS after the third repair stage (t27, timing checks only) | t25, t27 |
 | Partition utilization | 52% | 50.9% at sign-off after routing and repair (p22); 49.8% placed on `43d001d`; core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p22 |
 | Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20, CI at `bacdbe4` |
