@@ -168,6 +168,27 @@ while {1} {
 }
 utl::info FLW 938 "clk: $stage delay stages, top registers at [format %.1f $top] ps, partitions' registers at [format %.1f $partitions] ps ([format %.1f $insertion] ps inside)"
 
+# partitions' branch against a late top tree
+# The top's own tree can also end later than the partitions' registers: with
+# the staging macros facing east (run t30) the top's registers came 627 ps
+# after the port and the partitions' registers 573 ps, the delay stages above
+# had nothing to do, and hold repair met 3,059 endpoints and stopped short
+# (RSZ-0064). Delay stages ahead of the branch root then bring the
+# partitions' registers level with the top's.
+set partition_stage 0
+while {1} {
+  set partitions [expr {[clock_arrival $partition_clock_pins] + $insertion}]
+  set top [clock_arrival $clk_pins]
+  if {$top - $partitions < 10 || $partition_stage == 16} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clk_partition_root/A] \
+    -buffer_name clk_partition_delay_$partition_stage -net_name clk_partition_delayed_$partition_stage
+  estimate_parasitics -placement
+  incr partition_stage
+}
+utl::info FLW 940 "clk: $partition_stage delay stages ahead of the partitions' branch, top registers at [format %.1f $top] ps, partitions' registers at [format %.1f $partitions] ps"
+
 # axi_clk branch
 # The divider's clock gate hangs near the root, so the AXI slave was clocked
 # about 250 ps ahead of the registers on clk that take its requests, and hold
@@ -205,7 +226,8 @@ while {[llength $pending]} {
     if {[$sink isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    if {[$inst getName] eq "clk_partition_root" || [string match clk_staging_buffer_* [$inst getName]]} {
+    if {[$inst getName] eq "clk_partition_root" || [string match clk_partition_delay_* [$inst getName]]
+        || [string match clk_staging_buffer_* [$inst getName]]} {
       continue
     }
     lappend pending [$output getNet]

@@ -37,9 +37,18 @@ place_macro -macro_name u_partition2 -location [list $east_x $eu2_y] -orientatio
 place_macro -macro_name u_partition3 -location [list $east_x $eu3_y] -orientation MY -exact
 
 # staging macros
-# The four 64-bit slices stand in the strip under EU1, each at the east end of
-# a quarter of the strip so that its west-facing pins look onto its own write
-# and read registers. Heights are rounded to the M4 pitch for pin access.
+# The four 64-bit slices stand in the strip under EU1, each mirrored so that
+# its pins face east, at the west end of a quarter of the strip, with its own
+# write and read registers east of it. Each macro blocks M1 to M4 over the
+# strip's whole height, so only M6 carries signals across it. With the pins
+# facing west at the east end of each quarter (runs t28 and t29), every
+# slice's read data crossed its own macro on the way to the return register
+# and the spine: 415 nets crossed slice 2 and 337 slice 3, against about 300
+# tracks that global routing gives M6 over a macro, and 2,729 units of
+# horizontal overflow lay over those two macros (t29). Facing east, a slice's
+# read data crosses only the macros east of it, and the strip's east end,
+# next to the spine, holds no macro. Heights are rounded to the M4 pitch for
+# pin access.
 set staging {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -57,9 +66,9 @@ set staging_y [expr {round(($eu1_y - $staging_height) / 2 / 0.048) * 0.048}]
 set quarter [expr {$partition_width / 4}]
 set slice 0
 foreach name $staging {
-  set x [expr {$west_x + ($slice + 1) * $quarter - $staging_width - 2.0}]
+  set x [expr {$west_x + $slice * $quarter + 2.0}]
   set x [expr {round($x / 0.054) * 0.054}]
-  place_macro -macro_name $name -location [list $x $staging_y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $staging_y] -orientation MY -exact
   incr slice
 }
 
