@@ -30,15 +30,15 @@ grf_partition,timed_endpoints,33732
 grf_partition,wire_length_um,754575
 grf_partition_eco,bench_read_latency_cycles,5
 grf_partition_eco,bench_reads_per_eu_cycle,1.898
-grf_partition_eco,cell_area_um2,6938.37
+grf_partition_eco,cell_area_um2,7009.15
 grf_partition_eco,core_area_um2,38335.4
 grf_partition_eco,die_area_um2,40076
 grf_partition_eco,excepted_endpoints,0
 grf_partition_eco,exceptions,2
-grf_partition_eco,hold_slack_ns,0.003897
+grf_partition_eco,hold_slack_ns,0.005816
 grf_partition_eco,period_ns,1
-grf_partition_eco,power_mw,101.003
-grf_partition_eco,setup_slack_ns,0.011351
+grf_partition_eco,power_mw,101.074
+grf_partition_eco,setup_slack_ns,0.011062
 grf_partition_eco,synth_cells,38089
 grf_partition_eco,timed_endpoints,33732
-grf_partition_eco,wire_length_um,753083
+grf_partition_eco,wire_length_um,754487
