@@ -55,7 +55,17 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 set port_pins [port_register_pins]
 balance_gated_branches 15 $port_pins
-utl::info FLW 583 "[move_trunk_registers] registers moved from trunks to leaves"
+set moved [move_trunk_registers]
+utl::info FLW 583 "$moved registers moved from trunks to leaves"
+# A moved clock pin leaves its nets flagged for a new estimate, and the next
+# timing query stopped the top's stage (EST-0104, run t31), so the estimate is
+# made again and the routed parasitics read over it.
+if {$moved} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_routed.spef
+  }
+}
 utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
 utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
