@@ -104,7 +104,11 @@ check-floorplan-top-case:
 	fi
 
 # The repair stage on the routed database, then the final report and GDS of
-# the repaired copy (variant eco), as for the partition.
+# the repaired copy (variant eco), as for the partition. The stage repeats,
+# up to three rounds, while its own report after the new routes misses setup
+# or hold or leaves a port register more than 45 ps from the mean: t31's
+# first round met hold in its estimate before routing and read -25.7 ps after
+# it, on scan paths in the send-return unit that the new routes had changed.
 TOP_BASE = $(TOP_WORK)/results/asap7/bergamot_grf/base
 TOP_ECO = $(TOP_WORK)/results/asap7/bergamot_grf/eco
 TOP_ECO_STAMP = $(TOP_ECO)/eco.$(shell cat flow/bergamot_grf/eco.tcl flow/route_repair.tcl flow/route_procs.tcl flow/clock_branches.tcl flow/vt_swap.tcl | sha1sum | cut -c1-16)
@@ -115,7 +119,17 @@ $(TOP_ECO_STAMP): $(TOP_BASE)/6_1_fill.odb
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_BASE)/6_1_fill.odb $(TOP_BASE)/6_1_fill.sdc $(TOP_ECO)/
 	cp $(TOP_WORK)/reports/asap7/bergamot_grf/base/5_route_drc.rpt $(TOP_ECO)/
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/bergamot_grf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	for round in 1 2 3; do \
+	  log=$(TOP_WORK)/logs/asap7/bergamot_grf/eco/6_0_eco_$$round.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/bergamot_grf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  cp $(TOP_WORK)/reports/asap7/bergamot_grf/eco/6_0_eco_drc.rpt $(TOP_ECO)/5_route_drc.rpt; \
+	  grep -q 'FLW-0588\] repaired: port-register clock from' $$log || { echo "no port-register report in $$log"; exit 1; }; \
+	  grep -q 'FLW-0550\] repaired: setup WNS' $$log || { echo "no repaired timing report in $$log"; exit 1; }; \
+	  if grep -E 'FLW-0550\] repaired:|FLW-0588\] repaired:' $$log | awk '\
+	      /FLW-0550/ { for (i = 1; i <= NF; i++) { if ($$(i + 1) == "WNS" && $$i == "setup") s = $$(i + 2) + 0; if ($$(i + 1) == "WNS" && $$i == "hold") h = $$(i + 2) + 0 } } \
+	      /FLW-0588/ { for (i = 1; i <= NF; i++) if ($$i == "from") { e = $$(i + 1); l = $$(i + 3) } } \
+	      END { exit !(s >= 0 && h >= 0 && e >= -45 && l <= 45) }'; then break; fi; \
+	done
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
