@@ -1016,6 +1016,39 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 222 (stopped after about 70 minutes)
      - not measured
      - not measured
+   * - p25kit
+     - ``grf_partition``
+     - ``d2dfca3``
+     - kit update on p25's repair stage, raised capacitance, whole sign-off run (``grf_partition_eco``) with the stale pending row removed, SIGNOFF PASS (28 passed)
+     - +11.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 49,120 instances
+     - not measured
+   * - t30
+     - ``bergamot_grf``
+     - ``541a29b`` (floorplan only)
+     - staging macros facing east at the west end of their quarters, p25's eco views: tree (partitions 54 ps early), global route, stopped in its hold repair
+     - -68.2
+     - not measured
+     - not repaired
+     - 1,374
+     - not routed
+     - not measured
+     - not measured
+   * - t31
+     - ``bergamot_grf``
+     - ``541a29b``
+     - as t30, with delay stages ahead of the partitions' branch: tree and global route with repair
+     - +5.5
+     - not measured
+     - +10.0 (repair margin met)
+     - 1,365
+     - see the record
+     - not measured
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). The partition's figures come from the whole run on

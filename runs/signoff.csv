@@ -1,19 +1,19 @@
 name,figure,value
 bergamot_grf,bench_read_latency_cycles,5
 bergamot_grf,bench_reads_per_eu_cycle,1.898
-bergamot_grf,cell_area_um2,2707.99
+bergamot_grf,cell_area_um2,2916.03
 bergamot_grf,core_area_um2,187382
 bergamot_grf,die_area_um2,187596
 bergamot_grf,excepted_endpoints,32
 bergamot_grf,exceptions,4
-bergamot_grf,hold_slack_ns,-0.013272
+bergamot_grf,hold_slack_ns,0.007108
 bergamot_grf,max_delays_ns,3.5
 bergamot_grf,period_ns,1
-bergamot_grf,power_mw,448.568
-bergamot_grf,setup_slack_ns,-0.108774
+bergamot_grf,power_mw,449.371
+bergamot_grf,setup_slack_ns,0.039088
 bergamot_grf,synth_cells,8490
 bergamot_grf,timed_endpoints,18404
-bergamot_grf,wire_length_um,238117
+bergamot_grf,wire_length_um,244676
 grf_partition,bench_read_latency_cycles,5
 grf_partition,bench_reads_per_eu_cycle,1.898
 grf_partition,cell_area_um2,7007.13
