@@ -1049,6 +1049,39 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - see the record
      - not measured
      - not measured
+   * - t31
+     - ``bergamot_grf``
+     - ``c89c64f`` to ``aab76c5``
+     - detailed route (one violation), repair stage in three rounds, stage report
+     - +39.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 27,769
+     - not measured
+   * - t31
+     - ``bergamot_grf``
+     - ``c5ea94e``
+     - whole sign-off run with the stale pending rows removed, SIGNOFF PASS (29 passed)
+     - +39.1
+     - 0
+     - +7.1 (TT, shift)
+     - 0
+     - 0
+     - 27,769
+     - not measured
+   * - t31kit
+     - ``bergamot_grf``
+     - ``c5ea94e``
+     - kit update on t31, raised capacitance, whole sign-off run (``bergamot_grf_eco``), electrical fails on one clock-net pin (333.8 ps)
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - see the record
+     - 27,798 instances
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). The partition's figures come from the whole run on

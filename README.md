@@ -10,88 +10,48 @@ one hardened partition, `grf_partition` (233 x 172 um, eight 64x256 SRAMs
 each), around a central spine, with the send-return unit (four 64x64 two-port
 SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
-![Top level after routing and its repair stage, run t25](runs/pictures/bergamot_grf_t25_routed.png)
+![Top level after routing and its repair stage, run t31](runs/pictures/bergamot_grf_t31_routed.png)
 
 ## Status
 
-Run p25 rebuilt the partition from an empty build folder (routed base at
-`e3aa2f4`, twelve threads) and ran its repair stage in four rounds at ten
-threads (`c453dfd` to `34314e4`, records in runs/closure.rst). The stage now
-judges the port registers' clock window on its new routes, takes the delay
-buffers after the write buffer's clock gates out where that centres their
-port registers on the mean, and repeats while the window, setup or the 5 ps
-of hold for flat timing is missed, stopping when a round changes nothing.
-Its whole sign-off run passed every check of the design: port-register skew
-37.6 ps at SS (p24: 66.7 ps), setup +30.6 ps at SS, hold +4.5 ps at FF, clock
-slew 47.5 ps at TT, power 100.3 mW. It ended SIGNOFF FAIL only because the
-pending row for p24's skew no longer had anything to cover; with the row
-removed, a second whole run on the same database ended SIGNOFF PASS
-(`signoff run --record signoff/grf_partition.toml`, 27 passed, at
-`a1fe59c`'s files). The first two rounds ran from
-`make partition-eco`, the third and fourth by the recipe's own commands after
-a fix to the branch balance, and the rule that ended the loop after the
-fourth round was committed before the final report, so `make partition-eco`
-at this commit has not been run end to end. The top is not signed off. The
-RTL is re-frozen at `43d001d` (see below).
+Both levels of the frozen design end SIGNOFF PASS, and the partition's kit
+update does too; the top's kit update misses one slew figure, and flat
+timing misses hold. The figures below come from commit `c5ea94e` and its
+runs, and CI (`.ci/run`) passed on a clean clone of it.
 
-p23 is p22's routed database (RTL `43d001d`, routed with the scripts of
-`915c407`) after four rounds of the repair stage on the routed database
-(records in runs/closure.rst). Its clock slew, which had kept p22 at SIGNOFF
-OPEN, came from four write-data registers that the tree builder left on a
-trunk and from a leaf that the port-register moves had crowded. The stage now
-moves such registers to a leaf, splits a clock net whose buffer is already
-at its largest size, and sizes up the leaves of port registers that stay
-late. The first two rounds ran from `make partition-eco` started at
-`0961c28` (its second round read the scripts of `0372000`), the third and
-fourth by hand with the same commands under `0372000` and `5595224`. The recipe at this commit repeats the stage while its own report
-misses setup or hold, and it has not been run end to end, so it may not
-retrace those rounds exactly.
+- Partition, run p25 (routed base at `e3aa2f4`, repair stage in four rounds,
+  `c453dfd` to `34314e4`): SIGNOFF PASS on `signoff/grf_partition.toml`, 27
+  passed (whole run at `a1fe59c`'s files).
+- Partition kit update on p25 (`make partition-kit-views` at `d2dfca3`'s
+  scripts): SIGNOFF PASS on `signoff/grf_partition_eco.toml`, 28 passed, with
+  the raised capacitance (setup +11.1 ps at SS, hold +5.8 ps at FF, port skew
+  37.9 ps), no banned cell.
+- Top, run t31 (scripts of `541a29b` to `aab76c5`, on p25's eco views): the
+  staging macros now face east at the west end of their quarters, which took
+  global-route overflow from 3,864 to 1,365 units; the partitions' clock
+  branch gets delay stages when the top's tree ends later; detailed route
+  took 21 minutes; the repair stage ran three rounds. SIGNOFF PASS on
+  `signoff/bergamot_grf.toml`, 29 passed (whole run at `c5ea94e`'s files):
+  setup +39.1 ps at SS, hold +7.1 ps worst, port skew 41.3 ps, clock slew
+  47.1 ps, IR 1.18% VDD and 1.99% VSS. The first whole run on the same
+  database failed only on three pending rows with nothing left to cover.
+- Top kit update on t31 (`make top-kit-stage` at `c5ea94e`'s scripts): no
+  banned cell, macros and grid unchanged; its whole sign-off run on
+  `signoff/bergamot_grf_eco.toml` fails electrical on one clock-net pin
+  (slew 333.8 ps at SS against 320, listed in `signoff/pending`).
+- The project's own checks on p25 and t31 pass (floorplans, four-state
+  reset, scan shift, SLVT share, port-register clocks), except flat timing,
+  which misses hold by 14.3 ps (see the open list).
 
-The top's repair stage ran on t24's routed database against p23's views
-(run t25), and its router ended with no violation, a guide fix having taken
-away the two M7 shorts with VDD that t24 left. A whole sign-off run on t25
-ended SIGNOFF OPEN: 26 checks passed, DRC, LVS, routing, IR (VDD 1.10%, VSS
-1.85%), power, structure, equivalence, the gate-level bench, mutants and the
-partition's level among them. Three checks stay open: slack (-108.8 ps of
-setup at SS on the top's scan ports into the partitions' scan inputs, and
--13.3 ps of output hold at FF in shift on three AXI outputs), clocks
-(port-register skew 69.1 ps at SS on the top's scan-chain heads) and
-electrical (776.9 ps of slew on EU3's reset, which is led round EU3).
-Two more repair stages on t24's database (runs t26 and t27) timed the
-scan-input paths at one cycle, put repeaters on the reset, counted the
-top's scan-chain heads among the port registers and checked the AXI
-outputs' hold against `clk`. t27's timing checks read -52.7 ps of setup on
-the scan-input paths, hold met everywhere, 64.3 ps of port-register skew on
-one early chain head, and slew over the limit on three pins, partition 0's
-clock pin among them (325.3 ps), which one buffer drives with the other
-three. Neither has a whole sign-off run.
-
-The kit update's ECO on p23 ended SIGNOFF PASS on
-`signoff/grf_partition_eco.toml` (setup +8.3 ps at SS with the raised
-capacitance, frozen table unchanged, no banned cell). Run again on p24
-(`make partition-kit-views`), it ended SIGNOFF FAIL on the same clocks item
-(port-register skew 71.5 ps at SS, 11 registers of entry 0), with setup
-+11.4 ps at SS and every other check passed (27). The kit update has not
-run on p25, the new frozen partition, and the top's kit update has not run.
-
-Run t28 takes the top through the flow again with the scripts of `7f6216e`:
-the scan ports of EU0's and EU3's chains at the spine head, the partitions'
-clock pins driven in pairs, partition outputs on long nets buffered at
-placement, and the clock stage's delay loop fixed (it lost every stage after
-the first). Its tree put the partitions' registers 9.7 ps after the top's
-with no delay stage (setup +15.7 ps, hold met with 3,512 buffers); global
-routing overflowed on 3,864 edges and its hold repair stopped at -24.2 ps on
-`u_send_return.ready` after 63 minutes. Its detailed route had not ended
-(112 violations after 25 passes) when this commit was made, so t28 has no
-routed database, repair stage or sign-off run yet. Its stages up to routing
-read p24's views before the partition's repair stage (base variant). Run
-t29 repeated t28 on p25's base views up to the same tree and global-route
-figures and placed 2,729 of the overflow in the south strip round staging
-macros 2 and 3; its detailed route, at five threads on its own share of the
-cores, reached 222 violations in about 70 minutes (t28: 112 after 3 h 30
-min) and was stopped to free the cores for p25's sign-off. Each miss stands in `signoff/pending` with its figure and
+Round 1 of t31's repair stage ran from `make top-eco` at `c89c64f`, rounds 2
+and 3 by the recipe's own commands after the loop was committed
+(`aab76c5`), so `make top-eco` at this commit has not been run end to end;
+neither has `make partition-eco`, which has changed since p25 only in a step
+that p25's last rounds did not reach (`c89c64f`). `make signoff` has not been
+run end to end from a clean build folder. The RTL is re-frozen at `43d001d`
+(see below). Each miss stands in `signoff/pending` with its figure and
 cause. The table's figures come from the runs and commits in its last
-column.
+column; the run records are in runs/closure.rst and runs/index.rst.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
@@ -100,58 +60,41 @@ column.
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
 | Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p23's whole run); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t25) | p23, t25 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +27.6 ps at SS, +124.2 ps at TT, +169.7 ps at FF (whole run, SIGNOFF PASS, p23); +27.8 ps at SS on the rebuild (whole run, SIGNOFF FAIL on port skew, p24); +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (whole run, SIGNOFF PASS, p25) | p23, `5595224`; p24, `7f6216e`; p25, `34314e4` |
-| Core clock, top, func | 1.0 GHz and 500 MHz | sign-off -108.8 ps at SS and -2.6 ps at TT on the scan ports into the partitions' scan inputs, every other path met (whole run, t25); -52.7 ps at SS after the third repair stage (t27, timing checks only) | t25, t27 |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | sign-off +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (whole run, SIGNOFF PASS, p25); kit update with the raised capacitance +11.1, +122.1, +167.8 ps (SIGNOFF PASS, p25kit) | p25, `34314e4`; p25kit, `d2dfca3` |
+| Core clock, top, func | 1.0 GHz and 500 MHz | sign-off +39.1 ps at SS, +142.6 ps at TT, +183.7 ps at FF in func, +2.65 ns at SS in shift (whole run, SIGNOFF PASS, t31) | t31, `c5ea94e` |
 | Partition utilization | 52% | 50.9% at sign-off after routing and repair (p22); 49.8% placed on `43d001d`; core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p22 |
 | Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t20, CI at `bacdbe4` |
-| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS at sign-off (p23); top 1.10% on VDD and 1.85% on VSS at sign-off, fed from the bump points (t25) | p23, t25 |
-| Register arrival at port registers | within 50 ps of the mean | partition port skew 45.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF at sign-off, and the project's check passes on every port group at SS and FF (p23); 66.7 ps at SS on the rebuild, 8 write-data registers of entry 0 over (p24); 37.6 ps at SS, 31.3 ps at TT, 29.9 ps at FF, none over (p25); top 69.1 ps at SS (t25), 64.2 ps (t26), and the project's check fails on the top's scan-chain heads and EU3's reset synchronizer | p23, p25, t25 |
-| Hold | 8 ps uncertainty, every corner | partition +11.8 ps at SS, +12.5 ps at TT, +3.3 ps at FF (whole run), under the 5 ps kept for flat timing at FF (p23), +2.6 ps at FF (p24), +16.4 ps at SS, +14.4 ps at TT, +4.5 ps at FF (p25); top +2.3 ps at FF in func and -13.3 ps at FF in shift on three AXI outputs (t25), +3.0 ps everywhere on t27 (timing checks only) | p23, t25, t27 |
-| Clock slew | 60 ps at TT | partition 39.3 ps (p23's whole run), 47.5 ps (p25's whole run); 107.3 ps on 19 pins on p22; the top passes (t25) | p23, p25, t25 |
-| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p23); top the same (t25) | p23, t25 |
-| SLVT share | at most 35% per level | partition 16.9% of 48,060 cells, no SLVT scan flop (p23, project's check); top 3.7% of 25,344 cells (t25) | p23, t25 |
-| Cells, all levels | about 110,000 | partition 48,060 placed standard cells routed, 34,386 of them logic (p23), 38,089 after synthesis; top 25,344 (t25); 217,584 in all | p23, t25 |
+| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS at sign-off (p25kit; p23 the same); top 1.18% on VDD and 1.99% on VSS at sign-off, fed from the bump points (t31); summed over the two levels 1.56% on VDD and 2.36% on VSS (t31 with p25), under 3% per rail | p25, p25kit, t31 |
+| Register arrival at port registers | within 50 ps of the mean | partition port skew 37.6 ps at SS, 31.3 ps at TT, 29.9 ps at FF (p25), 37.9, 31.9, 30.7 ps with the raised capacitance (p25kit); top 41.3 ps at SS, 31.8 ps at TT, 27.9 ps at FF on 276 port registers (t31) | p25, p25kit, t31 |
+| Hold | 8 ps uncertainty, every corner | partition +16.4 ps at SS, +14.4 ps at TT, +4.5 ps at FF (p25), +20.5, +16.4, +5.8 ps (p25kit); top +8.8, +7.5, +8.6 ps in func and +8.7, +7.1, +8.6 ps in shift (t31) | p25, p25kit, t31 |
+| Clock slew | 60 ps at TT | partition 47.5 ps (p25), 50.2 ps (p25kit); top 47.1 ps (t31) | p25, p25kit, t31 |
+| Routing, DRC, LVS | no violations | partition routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p25, p25kit); top the same (t31) | p25, p25kit, t31 |
+| SLVT share | at most 35% per level | partition 16.7% of 49,099 cells, no SLVT scan flop (p25, project's check); top 3.1% of 27,769 cells, none of 2,086 scan flops SLVT (t31) | p25, t31 |
+| Cells, all levels | about 110,000 | partition 49,099 placed standard cells after its repair stage (p25), 38,089 after synthesis; top 27,769 (t31); about 224,000 in all (limits_planned_cells) | p25, t31 |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p23) and the top's (20 chains, t25); the four-state check passes on the re-frozen RTL as Yosys elaborates it (44 signals, three reset orders) | p23, t25, `0244da8` |
-| Flat timing | every mode and corner | fails on p23 and t25: func setup -85.1 ps at the slow corner (scan input into partition 0), hold down to -42.5 ps (func, fast corner) and -41.1 ps (shift, fast corner) | p23, t25 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains, 7,102 flops, p25) and the top's (20 chains, t31); the four-state check passes on the re-frozen RTL as Yosys elaborates it (44 signals, three reset orders) | p25, t31, `c5ea94e` |
+| Flat timing | every mode and corner | fails on p25 and t31: setup passes (+30.6 ps slow, +183.7 ps fast, func), hold -14.3 ps at the slow corner in func and shift (the EUs' write data and `scan_in[4]` into partition 0) and -3.0 ps (func) and -3.8 ps (shift) at the fast corner | p25, t31, `c5ea94e` |
 
 Open, by class:
 
-- Top setup: -108.8 ps at SS in func on the nine paths from the top's scan
-  ports into the partitions' scan inputs (t25). The flow gave every scan
-  port path ten cycles, while func times these at the port budget. Since
-  t26 they are timed at one cycle, and repair, which only sized cells on
-  them, left -52.7 ps (t27).
-- Top output hold in shift: -13.3 ps at FF on three AXI read-response
-  outputs, which the flow timed against `axi_clk` only (t25). t27 checks
-  them against `clk` as well, and hold passes there.
-- Top port-register skew: 69.1 ps at SS, 60.1 ps at TT and 58.7 ps at FF
-  against 50 (t25), on the top's scan-chain heads, which the flow's list of
-  port registers left out, and on EU3's reset synchronizer. t27 moved the
-  late head; the early one (64.3 ps at SS) lay inside the stage's window in
-  its own estimate.
-- Top slew: 776.9 ps at SS on EU3's synchronized reset, which is led round
-  EU3 (about 530 um) from one buffer (t25). t26's repeaters took it off the
-  list. On t27 three pins stay over: 337.2 ps after partition 1's
-  `scan_out[0]` and 325.3 ps on partition 0's clock pin, because one BUFx12
-  drives all four partitions' clock pins.
-- Flat timing fails on p23 and t25 (figures in `signoff/pending`), with the
-  top's misses above and hold down to -42.5 ps.
-- Hold inside the partition is 4.5 ps at FF on bank 2's write data (p25),
-  under the 5 ps that the plan keeps for flat timing; the repair stage's
-  hold repair left that endpoint unchanged in its last two rounds.
-- The kit update on p25 has not run; on p24 it failed port-register skew
-  (71.5 ps). p25's setup at SS is +30.6 ps, and the update took 19.3 ps of
-  setup and added 3.8 ps of skew on p23.
-- The top's runs t28 and t29 on the new scripts stopped in detailed
-  routing; the top's figures in the table are from t25 and t27, on the old
-  pin places. Global routing overflows in the south strip round staging
-  macros 2 and 3 (t29).
-- Not done: `make signoff` end to end (the partition's half ran from an
-  empty build folder as p24 and p25), `make partition-eco` end to end at
-  this commit, the top's kit update, `make handoff` on these databases, and
-  release 1.0.
-- Cells: 48,060 standard cells in the routed partition and 25,344 at the
+- Flat timing: hold -14.3 ps at the slow corner in func and shift and
+  -3.0 ps (func) and -3.8 ps (shift) at the fast corner, on the EUs' write data and a scan
+  input into the partitions' registers (project's check on the sign-off
+  runs of p25 and t31). The top meets hold on the same inputs against the
+  partition's view (+8.8 ps at SS); the difference has not been traced.
+  Hold inside the partition is 4.5 ps at FF (p25), under the 5 ps that the
+  plan keeps for flat timing.
+- Top kit update: slew 333.8 ps at SS against 320 on one pin,
+  `wire8676/A`, at the far end of a 175 um tree net that crosses partition
+  1 on M7 from the gap between partitions 0 and 1 (305.8 ps on the frozen
+  top). Every other check of its whole sign-off run passed. Sizing the
+  net's driver in the kit stage reached 327.4 ps and changed the frozen
+  tree, so it was not kept. The cure is in the frozen top's tree, whose root
+  cluster sits in the west gap.
+- Not done: `make signoff` end to end from an empty build folder,
+  `make partition-eco` and `make top-eco` end to end at this commit,
+  `make handoff` on these databases, and release 1.0.
+- Cells: 49,099 standard cells in the routed partition and 27,769 at the
   routed top, so the whole design stays far above the requirements' 110,000
   (limits_planned_cells).
 
