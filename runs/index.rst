@@ -1074,12 +1074,12 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
    * - t31kit
      - ``bergamot_grf``
      - ``c5ea94e``
-     - kit update on t31, raised capacitance, whole sign-off run (``bergamot_grf_eco``), electrical fails on one clock-net pin (333.8 ps)
-     - see the record
+     - kit update on t31, raised capacitance, whole sign-off run (``bergamot_grf_eco``), SIGNOFF FAIL on electrical only (one clock-net pin at 333.8 ps), 29 passed
+     - +11.1
      - 0
-     - see the record
+     - +8.6 (SS)
      - 0
-     - see the record
+     - 0
      - 27,798 instances
      - not measured
 
