@@ -38,10 +38,9 @@ partition-kit: partition-eco
 partition-kit-stage: $(PARTITION_KIT_STAMP)
 
 # one corner a session, as for the frozen views
+$(eval $(call partition_view_corners,partition-kit-views-corner,$$(PARTITION_KIT_SETTINGS),views))
 partition-kit-views: partition-kit
-	$(PARTITION_VIEW_RUN) $(PARTITION_KIT_SETTINGS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_STAGE=final
-	$(PARTITION_VIEW_RUN) $(PARTITION_KIT_SETTINGS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_STAGE=final
-	$(PARTITION_VIEW_RUN) $(PARTITION_KIT_SETTINGS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_STAGE=final
+	$(call partition_view_sessions,partition-kit-views-corner)
 
 # top
 # The frozen top is the output of its repair stage where that ran, else the

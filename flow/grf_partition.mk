@@ -63,16 +63,34 @@ partition-timing: partition-place
 # one corner a session, so that the fast view keeps its own clock-to-output.
 # The top's floorplan can start from views of the placed partition; the top's
 # clock tree and sign-off need those of the routed one.
+# Each view's input checks are then timed again with the SDC's derates, which
+# write_timing_model leaves out (flow/grf_partition/view_checks.tcl).
 PARTITION_VIEW_RUN = $(PARTITION_ORFS) run RUN_SCRIPT=flow/grf_partition/abstract.tcl
+PARTITION_VIEW_CHECKS = $(PARTITION_ORFS) run RUN_SCRIPT=flow/grf_partition/view_checks.tcl
+# The placed partition's views keep the check arcs as write_timing_model
+# writes them, without the derates: they serve the top's floorplan in CI,
+# which times nothing across the partition's inputs.
 partition-abstract: partition-place
 	$(PARTITION_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_slow VIEW_CORNER=slow VIEW_STAGE=place
 	$(PARTITION_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_typical VIEW_CORNER=typical VIEW_STAGE=place
 	$(PARTITION_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_fast VIEW_CORNER=fast VIEW_STAGE=place
 
+# The routed partition's views: each corner is a session of its own, then its
+# input checks are timed again in another; the three corners run side by
+# side. $(1) names the targets, $(2) holds the flow settings (variant), $(3)
+# is the log stem.
+VIEW_CORNERS = slow typical fast
+define partition_view_corners
+.PHONY: $(foreach corner,$(VIEW_CORNERS),$(1)-$(corner))
+$(foreach corner,$(VIEW_CORNERS),$(1)-$(corner)): $(1)-%:
+	$$(PARTITION_VIEW_RUN) $(2) RUN_LOG_NAME_STEM=$(3)_$$* VIEW_CORNER=$$* VIEW_STAGE=final
+	$$(PARTITION_VIEW_CHECKS) $(2) RUN_LOG_NAME_STEM=$(3)_$$*_checks VIEW_CORNER=$$* VIEW_STAGE=final
+endef
+partition_view_sessions = $(MAKE) --no-print-directory -j3 $(foreach corner,$(VIEW_CORNERS),$(1)-$(corner))
+$(eval $(call partition_view_corners,partition-views-corner,,views))
+
 partition-views: partition-final
-	$(PARTITION_VIEW_RUN) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_STAGE=final
-	$(PARTITION_VIEW_RUN) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_STAGE=final
-	$(PARTITION_VIEW_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_STAGE=final
+	$(call partition_view_sessions,partition-views-corner)
 
 partition-picture:
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/grf_partition/picture.tcl RUN_LOG_NAME_STEM=picture_place PARTITION_PICTURE_STAGE=3_place
@@ -129,7 +147,34 @@ partition-eco: partition-final
 	$(MAKE) --no-print-directory $(PARTITION_ECO_STAMP)
 
 # one corner a session, as for the base views
+$(eval $(call partition_view_corners,partition-eco-views-corner,FLOW_VARIANT=eco,views))
 partition-eco-views: partition-eco
-	$(PARTITION_VIEW_RUN) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_STAGE=final
-	$(PARTITION_VIEW_RUN) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_STAGE=final
-	$(PARTITION_VIEW_RUN) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_STAGE=final
+	$(call partition_view_sessions,partition-eco-views-corner)
+
+# The view's input checks must stop on a view whose hold arc on wb_data[105]
+# is 5 ps off what the partition gives without derates. The case writes the
+# slow view of the repaired partition in a folder of its own, moves that one
+# value, and times that input alone.
+VIEW_CASE_WORK = $(abspath $(PARTITION_WORK))/cases/view_checks
+VIEW_CASE_RESULTS = $(VIEW_CASE_WORK)/results/asap7/grf_partition/base
+VIEW_CASE_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(VIEW_CASE_WORK) NUM_CORES=1 \
+  run VIEW_STAGE=final VIEW_CORNER=slow
+.PHONY: check-view-checks-case
+check-view-checks-case:
+	test -f $(PARTITION_ECO)/6_final.odb
+	rm -rf $(VIEW_CASE_WORK)
+	mkdir -p $(VIEW_CASE_RESULTS)
+	ln -s $(abspath $(PARTITION_ECO))/6_final.odb $(abspath $(PARTITION_ECO))/6_final.spef $(VIEW_CASE_RESULTS)/
+	$(VIEW_CASE_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=view > $(VIEW_CASE_WORK)/view.log 2>&1
+	tclsh tests/cases/view_hold_moved.tcl $(VIEW_CASE_RESULTS)/grf_partition_slow.lib 'wb_data[105]' 5.0
+	@if $(VIEW_CASE_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=view_checks \
+	  'VIEW_CHECK_PORTS=wb_data[105]' > $(VIEW_CASE_WORK)/check.log 2>&1; then \
+	  grep FLW $(VIEW_CASE_WORK)/check.log; echo "CASE FAIL: the view's input checks passed a moved hold arc"; exit 1; \
+	fi
+	@if grep -q 'FLW-0963.* 1 of 4 check arcs not matched without derates, such as {wb_data\[105\] hold fall' $(VIEW_CASE_WORK)/check.log; then \
+	  grep FLW-0963 $(VIEW_CASE_WORK)/check.log; \
+	  echo "CASE PASS: the view's input checks stop on tests/cases/view_hold_moved.tcl"; \
+	else \
+	  grep FLW $(VIEW_CASE_WORK)/check.log; echo "CASE FAIL: the view's input checks did not stop on the moved arc"; exit 1; \
+	fi

@@ -1,14 +1,15 @@
-# The frozen design's views come from the repaired partition and the routed
-# top. An ECO passes its own variant name and result folders.
+# make handoff writes the frozen design, from the repaired partition and the
+# repaired top (the routed top where no repair stage ran), and the kit update,
+# from both levels' kit databases. make handoff-variant writes one of them.
 HANDOFF_VARIANT ?= frozen
 HANDOFF_PARTITION_RESULTS ?= $(PARTITION_WORK)/results/asap7/grf_partition/eco
-HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/asap7/bergamot_grf/base
+HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/asap7/bergamot_grf/$(TOP_FROZEN_VARIANT)
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_WORK = $(BUILD)/handoff/work/$(HANDOFF_VARIANT)
 HANDOFF_SOURCES = $(HANDOFF_WORK)/sources.txt
 
-.PHONY: handoff handoff-partition-views handoff-top-views
+.PHONY: handoff handoff-variant handoff-partition-views handoff-top-views
 
 # Each view session runs in a work folder of its own, where the database and
 # its parasitics are linked in, so that the result folders stay read-only.
@@ -16,9 +17,10 @@ HANDOFF_PARTITION_WORK = $(HANDOFF_WORK)/grf_partition
 HANDOFF_PARTITION_VIEWS = $(HANDOFF_PARTITION_WORK)/results/asap7/grf_partition/base
 HANDOFF_PARTITION_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(HANDOFF_PARTITION_WORK) NUM_CORES=$(THREADS) \
-  run RUN_SCRIPT=flow/grf_partition/abstract.tcl VIEW_STAGE=final
+  run VIEW_STAGE=final
 
-# one corner a session, so that the fast view keeps its own clock-to-output
+# one corner a session, so that the fast view keeps its own clock-to-output;
+# each view's input checks are timed again with the derates
 handoff-partition-views:
 	test -f $(HANDOFF_PARTITION_RESULTS)/6_final.odb
 	test -f $(HANDOFF_PARTITION_RESULTS)/6_final.spef
@@ -26,9 +28,12 @@ handoff-partition-views:
 	mkdir -p $(HANDOFF_PARTITION_VIEWS)
 	ln -s $(abspath $(HANDOFF_PARTITION_RESULTS))/6_final.odb $(abspath $(HANDOFF_PARTITION_RESULTS))/6_final.spef \
 	  $(HANDOFF_PARTITION_VIEWS)/
-	$(HANDOFF_PARTITION_RUN) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
-	$(HANDOFF_PARTITION_RUN) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
-	$(HANDOFF_PARTITION_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_slow_checks VIEW_CORNER=slow
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_typical_checks VIEW_CORNER=typical
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_fast_checks VIEW_CORNER=fast
 
 # The top is timed on the partition views written above. Its configuration
 # names no typical corner, so the run adds one.
@@ -57,7 +62,13 @@ handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && echo "$(2) $(or $(3),$(1))" >> $(H
 HANDOFF_PARTITION_FROM = written from $(HANDOFF_PARTITION_RESULTS)/6_final.odb and 6_final.spef
 HANDOFF_TOP_FROM = written from $(HANDOFF_TOP_RESULTS)/6_final.odb and 6_final.spef
 
-handoff: handoff-top-views
+handoff:
+	$(MAKE) --no-print-directory handoff-variant HANDOFF_VARIANT=frozen
+	$(MAKE) --no-print-directory handoff-variant HANDOFF_VARIANT=kit \
+	  HANDOFF_PARTITION_RESULTS=$(PARTITION_WORK)/results/asap7/grf_partition/kit \
+	  HANDOFF_TOP_RESULTS=$(TOP_WORK)/results/asap7/bergamot_grf/kit
+
+handoff-variant: handoff-top-views
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF_DIR)/grf_partition $(HANDOFF_DIR)/bergamot_grf
 
