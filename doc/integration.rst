@@ -13,34 +13,26 @@ its floorplan and clocking in the Bergamot-GRF design specification.
 Outline and keep-out
 ====================
 
-The outline is a rectangle, wider than tall. The figures of the routed runs
-named in the README are measured. The per-thread issue queues make the
-partition larger, and the next run is configured for the larger outline
-below. Its figures are still to be confirmed by that run, and the top's is an
-estimate until its floorplan is derived.
+The outline is a rectangle, wider than tall, fixed by the floorplan
+settings of each level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 22 34
+   :widths: 25 25 50
 
    * - Level
-     - Routed (run)
-     - Next run
-     - State of the next figure
+     - Die
+     - Core
    * - ``grf_partition``
-     - 219 x 160 um (p10)
      - 233 x 172 um
-     - Configured, to be confirmed
+     - inset by 2.16 um on every side (228.68 x 167.68 um)
    * - ``bergamot_grf``
-     - 458 x 362 um (t18)
-     - about 486 x 386 um
-     - Estimate, to be confirmed
+     - 486 x 386 um
+     - the die, less 0.27 um at the bottom
 
 A 30 x 30 um area in the northeast corner of the block is blocked on every
-layer (x 428 to 458 um, y 332 to 362 um in run t18). It is kept for the
-core's process monitor and thermal sensor, which the parent places there with
-their wiring. The keep-out stays in the northeast corner in the larger
-outline, and its coordinates follow from that outline.
+layer (x 456 to 486 um, y 356 to 386 um). It is kept for the core's process
+monitor and thermal sensor, which the parent places there with their wiring.
 
 
 Ports and budgets
@@ -202,11 +194,8 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/<variant>/grf_partition/`` and
 ``build/handoff/<variant>/bergamot_grf/``, with a ``MANIFEST`` that lists every
-file with its size and its source. By default it takes the frozen design
-(variant ``frozen``) from the repaired partition
-(``build/grf_partition/results/asap7/grf_partition/eco``) and the routed top
-(``build/bergamot_grf/results/asap7/bergamot_grf/base``), which must have been
-built before. It builds no database itself. The targets
+file with its size and its source. The databases must have been built
+before (``make signoff`` builds them); the target builds no database itself. The targets
 ``handoff-partition-views`` and ``handoff-top-views`` write only the LEF and
 Liberty views, into ``build/handoff/work/<variant>/``, where their logs are
 kept too. The top's views need the partition's, so the second target runs the
@@ -228,8 +217,12 @@ first.
    * - ``HANDOFF_CONSTRAINTS``
      - Folder of the SDC files (``constraints``)
 
-The views after the kit update are made by the same target with the ECO's
-variant name and result folders.
+``make handoff`` runs the target ``handoff-variant`` twice: for the frozen
+design (variant ``frozen``), from the repaired partition and the repaired top
+(``build/bergamot_grf/results/asap7/bergamot_grf/eco``, or the routed top
+where its repair stage has not run), and for the kit update (variant
+``kit``), from both levels' ``kit`` result folders. ``make handoff-variant``
+with the variables above writes one.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +260,20 @@ views, so the parent adds its own. The top's views are timed on the partition
 views written in the same run of the target. The top's view constraints are a
 copy of ``bergamot_grf.sdc`` with the ``set_driving_cell`` line removed, and
 stay in the target's work folder.
+
+``write_timing_model`` times each input's setup and hold check without the
+SDC's timing derates, so the partition's view stated a lighter hold
+requirement than the flat netlist has (``eu0_wb_data[105]`` at the slow
+corner: 248.8 ps in the view, 272.1 ps with the 5% derates, run p25). Each
+of the partition's views is therefore timed again in a session of its own
+(``flow/grf_partition/view_checks.tcl``): it stops unless its margins without
+derates match every check arc of the view within 0.5 ps, and then writes the
+margins with the derates. The top's own views are not timed again this way,
+so their input check arcs are those of ``write_timing_model``, without the
+derates. The difference has not been measured on the top's views; on the
+partition's slow view it was 18.2 to 65.8 ps per check arc (median 21.8 ps),
+so the parent should time the block's inputs with that allowance or from a
+flat netlist.
 
 The Liberty views carry arcs only for ports timed against ``clk``.
 ``write_timing_model`` relates every arc to a clock on a port, and

@@ -9,7 +9,7 @@ HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_WORK = $(BUILD)/handoff/work/$(HANDOFF_VARIANT)
 HANDOFF_SOURCES = $(HANDOFF_WORK)/sources.txt
 
-.PHONY: handoff handoff-variant handoff-partition-views handoff-top-views
+.PHONY: handoff handoff-frozen handoff-kit handoff-variant handoff-partition-views handoff-top-views
 
 # Each view session runs in a work folder of its own, where the database and
 # its parasitics are linked in, so that the result folders stay read-only.
@@ -20,7 +20,12 @@ HANDOFF_PARTITION_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefil
   run VIEW_STAGE=final
 
 # one corner a session, so that the fast view keeps its own clock-to-output;
-# each view's input checks are timed again with the derates
+# each view's input checks are timed again with the derates. The three
+# corners run side by side.
+handoff-partition-view-%:
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$*
+	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_$*_checks VIEW_CORNER=$*
+
 handoff-partition-views:
 	test -f $(HANDOFF_PARTITION_RESULTS)/6_final.odb
 	test -f $(HANDOFF_PARTITION_RESULTS)/6_final.spef
@@ -28,12 +33,7 @@ handoff-partition-views:
 	mkdir -p $(HANDOFF_PARTITION_VIEWS)
 	ln -s $(abspath $(HANDOFF_PARTITION_RESULTS))/6_final.odb $(abspath $(HANDOFF_PARTITION_RESULTS))/6_final.spef \
 	  $(HANDOFF_PARTITION_VIEWS)/
-	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
-	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_slow_checks VIEW_CORNER=slow
-	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
-	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_typical_checks VIEW_CORNER=typical
-	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/abstract.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
-	$(HANDOFF_PARTITION_RUN) RUN_SCRIPT=flow/grf_partition/view_checks.tcl RUN_LOG_NAME_STEM=views_fast_checks VIEW_CORNER=fast
+	$(MAKE) --no-print-directory -j3 handoff-partition-view-slow handoff-partition-view-typical handoff-partition-view-fast
 
 # The top is timed on the partition views written above. Its configuration
 # names no typical corner, so the run adds one.
@@ -45,6 +45,9 @@ HANDOFF_TOP_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(STAGING_LIB) $$(PARTITION_VIEWS)/grf_partition_typical.lib' \
   run RUN_SCRIPT=flow/bergamot_grf/abstract.tcl
 
+handoff-top-view-%:
+	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$*
+
 handoff-top-views: handoff-partition-views
 	test -f $(HANDOFF_TOP_RESULTS)/6_final.odb
 	test -f $(HANDOFF_TOP_RESULTS)/6_final.spef
@@ -52,9 +55,7 @@ handoff-top-views: handoff-partition-views
 	mkdir -p $(HANDOFF_TOP_VIEWS)
 	ln -s $(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb $(abspath $(HANDOFF_TOP_RESULTS))/6_final.spef \
 	  $(HANDOFF_TOP_VIEWS)/
-	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
-	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
-	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(MAKE) --no-print-directory -j3 handoff-top-view-slow handoff-top-view-typical handoff-top-view-fast
 
 # copy one file into the hand-off and note its source, or the third argument
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && echo "$(2) $(or $(3),$(1))" >> $(HANDOFF_SOURCES)
@@ -62,8 +63,12 @@ handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && echo "$(2) $(or $(3),$(1))" >> $(H
 HANDOFF_PARTITION_FROM = written from $(HANDOFF_PARTITION_RESULTS)/6_final.odb and 6_final.spef
 HANDOFF_TOP_FROM = written from $(HANDOFF_TOP_RESULTS)/6_final.odb and 6_final.spef
 
-handoff:
+handoff: handoff-frozen handoff-kit
+
+handoff-frozen:
 	$(MAKE) --no-print-directory handoff-variant HANDOFF_VARIANT=frozen
+
+handoff-kit:
 	$(MAKE) --no-print-directory handoff-variant HANDOFF_VARIANT=kit \
 	  HANDOFF_PARTITION_RESULTS=$(PARTITION_WORK)/results/asap7/grf_partition/kit \
 	  HANDOFF_TOP_RESULTS=$(TOP_WORK)/results/asap7/bergamot_grf/kit
