@@ -977,7 +977,13 @@ pair, with the repeaters that repair puts on its wires. One buffer drove all
 four pins until run t27, where partition 0's pin read 325 ps of slew at SS. A partition's registers lie
 its view's insertion delay behind the pin, the mean of the slowest and the
 fastest clock path in the slow view (361 ps for the p10 views). The top's own
-tree starts behind as many delay stages at the port as bring the mean arrival
+registers lie in two regions: the strip along the south edge under the west
+column, and the spine with the ends of the channels. Each region has a root
+buffer of its own beside the clock port, and the builder builds a tree below
+each and balances the two. Built as one tree, the root and the first four
+levels sat in the west gap, 200 um from the port, and level-4 nets ran across
+partition 1 on M7 to the strip, where no repeater can stand (run t31). The
+top's own tree starts behind as many delay stages at the port as bring the mean arrival
 of the top's registers to within 20 ps of the partitions' registers. On the p10 views that was one stage, with the top's registers at 570 ps and the
 partitions' registers at 589 ps.
 
