@@ -93,7 +93,9 @@ signoff-layout: signoff-top-layout
 signoff-partition: signoff-partition-layout
 	@$(call signoff_judged_step,signoff run -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) signoff/grf_partition.toml)
 
-signoff-top: signoff-top-layout
+# The top's run reads the partition's report.json, which a running partition
+# sign-off has not written yet, so it waits for that run.
+signoff-top: signoff-top-layout signoff-partition
 	@$(call signoff_judged_step,signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/bergamot_grf.toml)
 
 # flat timing reads both levels' sign-off runs
@@ -121,7 +123,7 @@ signoff-top-kit-layout: signoff-top-layout signoff-partition-kit-layout
 signoff-partition-kit: signoff-partition-kit-layout
 	@$(call signoff_judged_step,signoff run -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) signoff/grf_partition_eco.toml)
 
-signoff-top-kit: signoff-top-kit-layout
+signoff-top-kit: signoff-top-kit-layout signoff-partition-kit
 	@$(call signoff_judged_step,signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/bergamot_grf_eco.toml -D frozen=eco)
 
 # The kit update keeps the floorplan and the RTL, so its checks are the
