@@ -151,17 +151,17 @@ polarity of each chain is that of the handed-off netlist.
 
    * - Bits
      - Chains of
-     - Flops per chain (p10, t18)
+     - Flops per chain (p26, t32)
    * - 3:0
      - The top's own logic
-     - 511, 511, 511, 547
+     - 512, 512, 512, 550
    * - ``4n+7:4n+4``
      - The partition of EU n
-     - 1430, 1430, 1430, 1429
+     - 1776, 1776, 1776, 1774
 
-The chain lengths are those of the routed netlists of runs p10 and t18. The
-partitions of the next run hold more flops, and their lengths come with its
-netlists.
+The chain lengths are those of the routed netlists of runs p26 and t32, as
+the project's scan-shift check counted them; the kit update adds no scan
+flop.
 
 
 Power
@@ -175,9 +175,10 @@ drop comes on top. The block draws about 350 mW. This is an estimate that
 counts every macro active at its assumed power (6 mW a 64x256 SRAM, 3 mW a
 64x64 SRAM).
 
-The budget is not met yet. Sign-off measured 3.26% on ``VSS`` in the
-partition (run p10) and 4.38% on ``VDD`` and 4.96% on ``VSS`` at the top (run
-t18), as listed in the README.
+Sign-off measured 0.38% on ``VDD`` and 0.37% on ``VSS`` inside the partition
+(run p26) and 1.18% on ``VDD`` and 1.98% on ``VSS`` at the top, fed from the
+bump points (run t32), so 1.56% and 2.35% summed over the two levels, under
+the 3% budget on each rail.
 
 
 Layers
@@ -293,18 +294,22 @@ result folders, so a hand-off is consistent only when both come from the same
 commit. The manifest names the checkout it was made from.
 
 
-Hand-off of runs p10 and t18
+Hand-off of runs p26 and t32
 ============================
 
-``make handoff`` was run on the repaired partition of run p10 (variant
-``eco``) and the routed top of run t18, and wrote every file listed above.
-The partition views are identical to those that the partition's own flow wrote
-for run p10. The views predate the per-thread issue queues, so they have a
-one-bit ``issue_ready`` and no ``operand_thread``, and the pin files of the
-checkout, which have them, do not match these databases.
+``make handoff THREADS=1`` was run on the databases of the ``make signoff``
+run of runs/release.rst: the frozen design from p26's repair stage and t32's
+repair stage (``build/handoff/frozen``), and the kit update from p26kit and
+t32kit (``build/handoff/kit``). It took 35 minutes (08:57 to 09:32) beside a sign-off
+run, and each manifest lists the 27 files above, made from checkout
+``4cd2770``, whose layout scripts are those of ``528ac18``. The partition's views
+were matched within 0.5 ps without derates on all 2,312 check arcs at each
+corner and then written with the derates (slow +18.2 to +65.8 ps, typical
++13.5 to +49.1 ps, fast +10.8 to +40.6 ps on the frozen partition; slow
++18.9 to +67.5 ps on the kit update's).
 
 The views state the clock insertion below, in ps from the ``clk`` pin, as the
-minimum and maximum clock tree path of a rising edge.
+minimum and maximum clock tree path of a rising edge (frozen design).
 
 .. list-table::
    :header-rows: 1
@@ -315,16 +320,18 @@ minimum and maximum clock tree path of a rising edge.
      - Typical
      - Fast
    * - ``grf_partition``
-     - 290 to 431
-     - 221 to 341
-     - 180 to 289
+     - 293.8 to 403.6
+     - 223.0 to 306.5
+     - 180.1 to 250.3
    * - ``bergamot_grf``
-     - 437 to 682
-     - 335 to 538
-     - 278 (minimum), 174 (maximum)
+     - 433.8 (minimum), 209.3 (maximum)
+     - 341.3 to 493.0
+     - 277.9 to 431.4
 
-The fast top view states a maximum below its minimum. At that corner
-``report_clock_latency`` on the same database gives 264 to 479 ps for ``clk``
-rising. The cause is not known, so the parent takes the top's insertion at
-the fast corner from a timing report of the top rather than from this view.
-
+The top's slow view states a rising maximum below its minimum (its falling
+edge reads 480.9 to 670.7 ps). The run p10 and t18 hand-off showed the same
+on the fast view. The cause is not known, so the parent takes the top's
+insertion at the slow corner from a timing report of the top rather than
+from this view. The top still misses its port-register window at the slow
+corner (README, open items), so its views describe a design that is not
+signed off.

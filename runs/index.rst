@@ -1082,10 +1082,54 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 27,798 instances
      - not measured
+   * - p26
+     - ``grf_partition``
+     - ``528ac18``
+     - ``make signoff`` in a fresh clone with an empty build folder: repair stage in four rounds, whole sign-off run, SIGNOFF PASS (27 passed)
+     - +30.6
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 49,099 placed cells
+     - 51.1%
+   * - p26kit
+     - ``grf_partition``
+     - ``528ac18``
+     - kit update on p26 in the same ``make signoff``, whole sign-off run (``grf_partition_eco``), SIGNOFF PASS (28 passed)
+     - +11.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 49,112 placed cells
+     - 51.1%
+   * - t32
+     - ``bergamot_grf``
+     - ``528ac18``
+     - ``make signoff`` on p26's views, register tree with a root per region, repair stage in three rounds, whole sign-off run, SIGNOFF FAIL on clocks only (port skew 57.6 ps at SS), 28 passed
+     - +10.4
+     - 0
+     - +0.7 (shift, TT)
+     - 131
+     - 0
+     - 23,326 placed cells
+     - not measured
+   * - t32kit
+     - ``bergamot_grf``
+     - ``528ac18``, run again at ``4cd2770``
+     - kit update on t32 in the same ``make signoff`` (1,808 cells added, 8,601 nets routed again), whole sign-off run (``bergamot_grf_eco``) run again after the partition's report existed: SIGNOFF OPEN (28 passed; open: slack -15.1 ps at SS, port skew 58.8 ps)
+     - -15.1
+     - -0.048
+     - +4.0 (shift, TT)
+     - 0
+     - 0
+     - 25,134 placed cells
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
-(``signoff run --record``). The partition's figures come from the whole run on
-p25's whole runs and p24's kit update, and the top's from its whole run on t25.
+(``signoff run --record``). Its figures come from the whole runs of p26, p26kit and t32 in ``make
+signoff`` at ``528ac18``, and t32kit's second run at ``4cd2770``.
 
 Records:
 
@@ -1095,4 +1139,5 @@ Records:
 * Partition clock tree and routing: runs p4 to p10.
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
-* Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t29, and the kit updates on p22, p23 and p24.
+* Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit.
