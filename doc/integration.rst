@@ -171,9 +171,10 @@ Power
 pitch), with M8 straps below them. The block's own IR budget is 3% of the
 supply, split into 0.8% inside a partition and 2.2% at the top, and assumes
 bumps on a 50 um pitch with 16 um pads over the block. The parent's grid
-drop comes on top. The block draws about 350 mW. This is an estimate that
-counts every macro active at its assumed power (6 mW a 64x256 SRAM, 3 mW a
-64x64 SRAM).
+drop comes on top. Sign-off's power check reads 447.6 mW at the top, 435.4
+mW of it in macros, the partitions among them (run t32; 451.4 mW after the
+kit update), and 100.3 mW in a partition alone (run p26). The plan's estimate was about 350 mW, counting every
+macro active at its assumed power (6 mW a 64x256 SRAM, 3 mW a 64x64 SRAM).
 
 Sign-off measured 0.38% on ``VDD`` and 0.37% on ``VSS`` inside the partition
 (run p26) and 1.18% on ``VDD`` and 1.98% on ``VSS`` at the top, fed from the

@@ -27,6 +27,8 @@ before the top's first stage, so every stage ran on `528ac18`'s files. The
 layout of both levels took 3 h 7 min (partition 2 h 17 min at twelve
 threads, top 50 min at eight), and the whole run, sign-off runs and the
 project's checks of both designs included, 4 h 31 min (04:34 to 09:05).
+CI (`.ci/run`) passed on a clean clone of `f3935d7`, which holds these
+records, in 11 minutes.
 
 - Partition p26: SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed.
   Its repair stage ran four rounds and reproduced p25's figures.
