@@ -262,11 +262,141 @@ proc slow_early_port_registers {pins window} {
   return $added
 }
 
+# late port leaves fitted by timing
+# The core reset synchronizer's leaf buffer, sized up to BUFx16f_L for its
+# three registers, added 57.7 ps to them at SS, against about 46 for a
+# BUFx6f_SL, and EU3's synchronized reset sat behind a BUFx8_L driving one
+# register (51.6 ps at SS); run t32 read 57.6 ps at SS and 49.6 ps at FF on
+# them, and its kit update 54.8 ps at FF. Each leaf buffer of a port register
+# on clk that arrives more than window ps after the mean at either corner
+# takes the buffer, among every BUF size in LVT and SLVT, that brings its port
+# registers' latest arrival nearest the mean, timed at both corners, as long
+# as no other port register ends later than the latest before it. Where the
+# registers still stand more than twice the window late, the buffer that
+# feeds the leaf is fitted the same way.
+
+# arrival at a clock pin on clk at one corner, in ps, from the paths' tags
+proc corner_clock_arrival {pin corner} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    lassign [$path tag] index scene edge clock
+    if {$scene eq $corner && $clock eq "clk"} {
+      set time [expr {1e12 * [$path arrival]}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# the pins' arrivals less the mean of all port registers, at each corner
+proc corner_deviations {pins own} {
+  sta::worst_slack -max
+  set deviations {}
+  foreach corner $::env(CORNERS) {
+    set total 0.0
+    set count 0
+    set times {}
+    foreach pin $pins {
+      set time [corner_clock_arrival $pin $corner]
+      if {$time ne ""} {
+        set total [expr {$total + $time}]
+        incr count
+      }
+      lappend times $time
+    }
+    set mean [expr {$total / max(1, $count)}]
+    foreach pin $pins time $times {
+      if {$time ne "" && ([llength $own] == 0 || [lsearch -exact $own $pin] >= 0)} {
+        lappend deviations [expr {$time - $mean}]
+      }
+    }
+  }
+  if {![llength $deviations]} {
+    utl::error FLW 973 "no clock arrival on clk at the port registers asked for"
+  }
+  return [list [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations]]
+}
+
+proc fit_master {inst pins own candidates limit} {
+  set best [$inst getMaster]
+  set best_late [lindex [corner_deviations $pins $own] 1]
+  foreach master $candidates {
+    $inst swapMaster $master
+    lassign [corner_deviations $pins {}] early late
+    set own_late [lindex [corner_deviations $pins $own] 1]
+    if {$own_late < $best_late - 0.5 && $late <= $limit + 0.5 && $early >= -$limit} {
+      set best $master
+      set best_late $own_late
+    }
+  }
+  $inst swapMaster $best
+  return [list [$best getName] $best_late]
+}
+
+proc fit_late_port_leaves {pins window} {
+  # the timer searches arrivals only when a slack is asked for
+  sta::worst_slack -max
+  set clock_pins {}
+  foreach pin $pins {
+    if {[corner_clock_arrival $pin [lindex $::env(CORNERS) 0]] ne ""} {
+      lappend clock_pins $pin
+    }
+  }
+  set candidates {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^BUFx\d+f?_ASAP7_75t_(L|SL)$} [$master getName]]} {
+        lappend candidates $master
+      }
+    }
+  }
+  lassign [corner_deviations $clock_pins {}] early limit
+  set limit [expr {max($limit, -$early)}]
+  set leaves {}
+  foreach pin $clock_pins {
+    if {[lindex [corner_deviations $clock_pins [list $pin]] 1] <= $window} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+  }
+  set fitted 0
+  dict for {name own} $leaves {
+    set inst [[ord::get_db_block] findInst $name]
+    set before [[$inst getMaster] getName]
+    set start [lindex [corner_deviations $clock_pins $own] 1]
+    lassign [fit_master $inst $clock_pins $own $candidates $limit] master late
+    if {$master ne $before} {
+      utl::info FLW 970 "$name: $before to $master, its port registers from [format %.1f $start] to [format %.1f $late] ps after the mean"
+      incr fitted
+    }
+    set feed [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$late > 2 * $window && $feed ne "NULL" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+      set parent [$feed getInst]
+      set before [[$parent getMaster] getName]
+      lassign [fit_master $parent $clock_pins $own $candidates $limit] master parent_late
+      if {$master ne $before} {
+        utl::info FLW 971 "[$parent getName], feeding $name: $before to $master, its port registers from [format %.1f $late] to [format %.1f $parent_late] ps after the mean"
+        incr fitted
+      }
+    }
+  }
+  return $fitted
+}
+
 proc level_repair_steps {} {
   set pins [concat [port_register_pins] [scan_head_pins]]
   utl::info FLW 926 "scan-chain heads: [llength [scan_head_pins]], [pull_port_registers $pins 35 30] port registers moved"
   utl::info FLW 927 "[hurry_late_port_leaves $pins 45] leaf buffers of late port registers sized up"
   utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers"
+  utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted"
   utl::info FLW 925 "[add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L] repeaters on nets led round a partition"
 }
 
