@@ -1014,12 +1014,33 @@ or three levels where the rest of the tree has six or seven, so buffers after
 each gate bring a branch's mean arrival within 15 ps of the ungated
 registers' mean.
 
-The port budgets count from the mean clock arrival of the port registers, and
-the builder leaves some of them at the ends of its longest branches (the
+The port budgets count from the mean clock arrival of the clock's registers
+(the macros left out), from which sign-off also measures the port registers'
+window, and the builder leaves some of them at the ends of its longest branches (the
 operand registers were 64.6 ps late after routing in run p10, against 50 ps
 allowed). After the tree is built, a port register whose clock arrives more
 than 35 ps from that mean moves to the leaf net within 30 um, behind the same
 clock gate or none, whose registers' arrival lies nearest the mean.
+
+At the top, the repair stage on the routed database also fits the leaf
+buffers of late port registers by timing. Sizing a late leaf up does not
+serve a leaf with one to three registers: the core reset synchronizer's
+BUFx16f_L added 57.7 ps at SS where a BUFx6f_SL adds about 46, and a BUFx8_L
+driving one register of EU3's reset synchronizer took 51.6 ps (run t32).
+Each leaf buffer whose port registers arrive more than 12 ps after their own mean
+at either corner takes the buffer, among every BUF size in LVT and SLVT,
+that brings them nearest the mean at both corners, as long as no other port
+register ends further from the mean than the furthest before; where they
+still stand more than 24 ps late, the buffer that feeds the leaf is fitted
+the same way.
+
+The constraints choose the register nearest the mean when they are read. In
+a session with both corners that is the register whose distance from the
+mean is smallest at its worse corner (about 5 ps on the routed top), and read
+before any parasitics it can lie further off: the kit update's stage, which
+read them at load, counted the inputs' hold from a register 12 ps before the
+mean at the fast corner (run t32kit). Every stage therefore reads the port
+budgets again once the routes are extracted.
 
 A register that misses setup at its data input after the tree, while its
 outputs have more than twice a delay buffer's 25 ps of setup slack and its
