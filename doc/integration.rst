@@ -151,7 +151,7 @@ polarity of each chain is that of the handed-off netlist.
 
    * - Bits
      - Chains of
-     - Flops per chain (p26, t32)
+     - Flops per chain (p26, t33)
    * - 3:0
      - The top's own logic
      - 512, 512, 512, 550
@@ -159,7 +159,7 @@ polarity of each chain is that of the handed-off netlist.
      - The partition of EU n
      - 1776, 1776, 1776, 1774
 
-The chain lengths are those of the routed netlists of runs p26 and t32, as
+The chain lengths are those of the routed netlists of runs p26 and t33, as
 the project's scan-shift check counted them; the kit update adds no scan
 flop.
 
@@ -171,14 +171,14 @@ Power
 pitch), with M8 straps below them. The block's own IR budget is 3% of the
 supply, split into 0.8% inside a partition and 2.2% at the top, and assumes
 bumps on a 50 um pitch with 16 um pads over the block. The parent's grid
-drop comes on top. Sign-off's power check reads 447.6 mW at the top, 435.4
-mW of it in macros, the partitions among them (run t32; 451.4 mW after the
-kit update), and 100.3 mW in a partition alone (run p26). The plan's estimate was about 350 mW, counting every
+drop comes on top. Sign-off's power check reads 447.7 mW at the top, 435.4
+mW of it in macros, the partitions among them (run t33; 451.2 mW after the
+kit update, t33kit), and 100.3 mW in a partition alone (run p26). The plan's estimate was about 350 mW, counting every
 macro active at its assumed power (6 mW a 64x256 SRAM, 3 mW a 64x64 SRAM).
 
 Sign-off measured 0.38% on ``VDD`` and 0.37% on ``VSS`` inside the partition
 (run p26) and 1.18% on ``VDD`` and 1.98% on ``VSS`` at the top, fed from the
-bump points (run t32), so 1.56% and 2.35% summed over the two levels, under
+bump points (run t33), so 1.56% and 2.35% summed over the two levels, under
 the 3% budget on each rail.
 
 

@@ -1126,10 +1126,32 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 25,134 placed cells
      - not measured
+   * - t33
+     - ``bergamot_grf``
+     - ``d791dd3``
+     - ``make signoff`` on p26's views, leaf buffers of late port registers fitted by timing in the repair stage (three rounds), whole sign-off run again after the stale pending rows went: SIGNOFF PASS (port skew 34.7 ps worst, 30.7 ps at SS)
+     - +8.8
+     - 0
+     - +1.2 (shift, TT)
+     - 131
+     - 0
+     - 23,422 placed cells
+     - not measured
+   * - t33kit
+     - ``bergamot_grf``
+     - ``d791dd3``
+     - kit update on t33 with the port budgets read again on the extracted routes (978 cells added, 7 resized, 2,034 nets routed again), whole sign-off run again after the stale pending rows went: SIGNOFF PASS (port skew 40.2 ps worst)
+     - +8.6
+     - 0
+     - +3.0 (shift, FF)
+     - 0
+     - 0
+     - 24,400 placed cells
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
-(``signoff run --record``). Its figures come from the whole runs of p26, p26kit and t32 in ``make
-signoff`` at ``528ac18``, and t32kit's second run at ``4cd2770``.
+(``signoff run --record``). Its figures come from the whole runs of p26 and p26kit in ``make
+signoff`` at ``d791dd3`` and the second whole runs of t33 and t33kit on the same databases at ``1077874``.
 
 Records:
 
@@ -1140,4 +1162,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit.

@@ -357,3 +357,206 @@ frozen=eco``, 09:00 to 09:42, beside ``make handoff`` and CI)::
 
 Power 451.4 mW, IR 1.18% on VDD and 1.98% on VSS; the open items are the
 pending rows ``bergamot_grf_eco:slack`` and ``bergamot_grf_eco:clocks``.
+
+Runs t33 and t33kit: late port leaves fitted by timing, port budgets read again in the kit stage
+---------------------------------------------------------------------------------------------------
+
+Two changes at ``d791dd3``, both in the top's own scripts:
+
+- The top's repair stage fits the leaf buffers of late port registers by
+  timing (``flow/bergamot_grf/eco.tcl``, FLW-0970 to FLW-0972). In t32 the
+  core reset synchronizer's leaf ``clk_port_buffer_22`` had been sized up to
+  BUFx16f_L for three registers and added 57.7 ps at SS, and EU3's reset
+  synchronizer sat behind a BUFx8_L that took 51.6 ps to drive one register.
+  Trials on t32's sign-off databases, one corner a session, showed that a
+  BUFx6f_SL in place of the BUFx16f_L and a BUFx12f_SL in place of the leaf
+  that feeds it bring the core reset synchronizer from +51.9 to +19.4 ps of
+  the port registers' own mean at SS. The stage now tries every BUF size in
+  LVT and SLVT on each leaf whose port registers are more than 12 ps late at
+  either corner, reading both corners' arrivals from the timer's path tags,
+  and keeps the one that brings them nearest the mean while no other port
+  register ends further off; where they stay more than 24 ps late, the
+  feeding buffer is fitted the same way.
+- The top's kit stage reads the port budgets again on the extracted frozen
+  routes before it repairs (``flow/bergamot_grf/kit_eco.tcl``, FLW-0974). In
+  t32kit the budgets had been read at load, before any parasitics, and
+  counted from ``u_send_return.return_data[74]``, whose clock reaches it
+  12 ps before the mean at the fast corner once the routes are extracted:
+  the stage read -16.2 ps of hold on 1,296 endpoints, where sign-off read at
+  least +9.1 ps at FF, and the hold buffers that it added on the EU inputs
+  cost them 15.1 ps of setup at SS. Sign-off read +30.5 to +36.7 ps of hold
+  at FF on the nine endpoints that missed setup.
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` then ran at ``d791dd3``
+in the build folder of the run above, from 12:04 to 13:58. The partition's
+stages were up to date (their stamps name their scripts' content, which did
+not change), and its two sign-off runs were made again; the top's stages were
+all made again from synthesis, since the partition's views had been written
+again. The top's base run repeated t32's to the figure (routed: setup -72.4
+ps, hold -23.6 ps).
+
+The repair stage, 12:29 to 12:57 at eight threads. Figures are the stage's
+own estimate after each round's repair, before its new routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup
+     - Hold
+     - Port registers from the mean
+     - Changes
+     - Nets routed again
+   * - 1
+     - +2.4 ps
+     - -6.4 ps
+     - -29.9 to +25.5 ps
+     - 14 clock buffers fitted (table below), 60 cells to SLVT, 286 buffers
+       for slew, 2,232 hold buffers
+     - 5,091
+   * - 2
+     - +12.8 ps
+     - -2.2 ps
+     - -31.4 to +26.7 ps
+     - 3 leaf buffers fitted again, 65 cells to SLVT, 32 buffers for slew,
+       857 hold buffers
+     - 1,857
+   * - 3
+     - +6.0 ps
+     - +9.8 ps
+     - -30.9 to +26.9 ps
+     - no buffer fitted, 55 cells to SLVT, 5 buffers for slew, 60 hold
+       buffers
+     - 208
+
+t32's stage read -31.3 to +55.2 ps for the port registers. Round 1's fitted
+buffers (FLW-0970, FLW-0971), late by the stage's reading at the worse
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Change
+     - Its port registers after the mean
+   * - ``clk_port_buffer_22`` (core reset synchronizer, ``u_send_return.ready``)
+     - BUFx16f_L to BUFx6f_SL, and its feed ``clkbuf_leaf_76_clk_band_regs``
+       BUFx8_L to BUFx12f_SL
+     - +51.8 to +19.1 ps
+   * - ``clk_port_buffer_25`` (EU3's reset synchronizer)
+     - BUFx8_L to BUFx2_SL, its feed ``clkbuf_leaf_24_clk_spine`` BUFx8_L to
+       BUFx12f_SL
+     - +52.7 to +31.1 ps
+   * - ``clk_port_buffer_5``
+     - BUFx8_L to BUFx2_SL, its feed ``clkbuf_leaf_46_clk_spine`` BUFx8_L to
+       BUFx12f_SL
+     - +44.2 to +20.4 ps
+   * - ``clk_port_buffer_0``
+     - BUFx8_L to BUFx3_SL, its feed ``wire8650`` BUFx12f_SL to BUFx6f_SL
+     - +42.3 to +34.9 ps
+   * - ``clk_port_buffer_1``
+     - BUFx8_L to BUFx6f_SL, its feed ``clkbuf_3_7__f_clk_spine`` BUFx8_L to
+       BUFx12f_SL
+     - +33.4 to +15.3 ps
+   * - ``clk_port_buffer_2``, ``_20``, ``_21``, ``_24``
+     - BUFx8_L to BUFx3_SL, BUFx12_SL, BUFx12f_SL and BUFx6f_L
+     - +22.6 to +38.8 ps before, +15.3 to +33.5 ps after
+
+The kit stage on t33, 12:58 to 13:09 at eight threads (FLW-0561, FLW-0568,
+FLW-0569):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - t32kit
+     - t33kit
+   * - frozen design on the raised capacitance, slow setup / fast hold
+     - +11.6 / -16.2 ps
+     - +5.3 / -1.3 ps
+   * - hold endpoints below the 10 ps margin
+     - 1,296
+     - 989
+   * - cells added, resized
+     - 1,808, 0
+     - 978, 7
+   * - nets routed again
+     - 8,601
+     - 2,034
+   * - after the new routes, slow setup / fast hold
+     - -6.1 / -3.3 ps
+     - +2.4 / -1.5 ps
+
+No banned cell was left to swap at either level.
+
+The whole sign-off runs of ``make signoff``: p26 and p26kit SIGNOFF PASS as
+before (27 and 28 passed). t33 and t33kit passed every check and target but
+failed the pending rows, which sign-off fails once nothing falls under
+them::
+
+  FAIL  clocks       12 of 13 items passed
+        fail pending/*: nothing fails under the pending row bergamot_grf:clocks: remove the row
+  SIGNOFF FAIL bergamot_grf (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF FAIL bergamot_grf_eco (not signed off): 28 passed; failed: slack, clocks; not applicable: antenna, rebuilt, faults, record
+
+The rows ``bergamot_grf:clocks``, ``bergamot_grf_eco:clocks`` and
+``bergamot_grf_eco:slack`` were removed (``1077874``), and both top runs were
+made again, whole, on the same databases (``signoff run -j 7 --record``,
+14:53 to 15:33, side by side, beside ``make handoff``)::
+
+  PASS  slack        36 of 36 items passed, 54 s
+  PASS  clocks       13 of 13 items passed, 315 s
+  SIGNOFF PASS bergamot_grf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  PASS  slack        36 of 36 items passed, 54 s
+  PASS  clocks       13 of 13 items passed, 334 s
+  SIGNOFF PASS bergamot_grf_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t33
+     - t33kit
+   * - setup, func, SS / TT / FF
+     - +8.8 / +134.3 / +182.3 ps
+     - +8.6 / +117.2 / +166.2 ps
+   * - hold, func, SS / TT / FF
+     - +28.3 / +16.9 / +9.8 ps
+     - +28.7 / +17.1 / +3.4 ps
+   * - hold, shift, SS / TT / FF
+     - +4.1 / +1.2 / +1.7 ps
+     - +8.1 / +4.5 / +3.0 ps
+   * - port skew on clk, SS / TT / FF (275 port registers, at most 50 ps)
+     - 30.7 / 26.6 / 34.3 ps
+     - 31.2 / 32.4 / 39.8 ps
+   * - clock slew at TT; worst signal slew at SS
+     - 37.1 ps; 243.4 ps
+     - 39.7 ps; 266.8 ps
+   * - IR drop VDD / VSS; power
+     - 1.18% / 1.98%; 447.7 mW
+     - 1.18% / 1.98%; 451.2 mW
+   * - placed standard cells
+     - 23,422
+     - 24,400
+
+The worst setup paths at SS are EU inputs into the partitions
+(``eu2_issue_dst[3]`` into partition 2, ``eu3_issue_src1[4]`` into partition
+3 after the kit update), the 30 ps that the plan keeps for the kit update
+not met there; the kit update still meets them.
+
+The project's checks (``make signoff``'s frozen and kit checks) passed on
+both designs: floorplans, four-state reset, scan shift (4 and 20 chains,
+the top's chains 0 to 3 of 512, 512, 512 and 550 flops), SLVT share (top
+3.0% of 23,422 cells and of 24,400 after the kit update), banned cells (none
+among 49,120 and 24,408 instances), macro places and grid unchanged, and
+port-register clocks (top +30.7 ps at the slow corner on ``u_core_reset``,
++34.3 ps at the fast one on EU1's reset synchronizer; +39.8 ps after the kit
+update). Flat timing passed in every mode and corner: on p26 and t33 func
+setup +8.6 ps slow and +180.1 ps fast, hold +28.0 ps slow and +4.5 ps fast,
+shift hold +4.5 ps fast; on p26kit and t33kit func setup +8.4 ps slow, hold
++2.9 ps fast, shift hold +2.5 ps fast.
+
+.. figure:: pictures/bergamot_grf_t33_routed.png
+
+   Run t33 after the third round of the top's repair stage (variant eco).
