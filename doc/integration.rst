@@ -295,22 +295,27 @@ result folders, so a hand-off is consistent only when both come from the same
 commit. The manifest names the checkout it was made from.
 
 
-Hand-off of runs p26 and t32
+Hand-off of runs p26 and t33
 ============================
 
-``make handoff THREADS=1`` was run on the databases of the ``make signoff``
-run of runs/release.rst: the frozen design from p26's repair stage and t32's
-repair stage (``build/handoff/frozen``), and the kit update from p26kit and
-t32kit (``build/handoff/kit``). It took 35 minutes (08:57 to 09:32) beside a sign-off
-run, and each manifest lists the 27 files above, made from checkout
-``4cd2770``, whose layout scripts are those of ``528ac18``. The partition's views
+``make handoff THREADS=1`` was run on the databases of runs/release.rst's
+``make signoff`` at ``d791dd3``: the frozen design from p26's repair stage
+and t33's repair stage (``build/handoff/frozen``), and the kit update from
+p26kit and t33kit (``build/handoff/kit``). It took 33 minutes (15:08 to
+15:41) beside the two top sign-off runs. Each manifest lists the files
+above; the frozen one names checkout ``1077874-dirty`` and the kit one
+``1581a7d``, since the run read the scripts of ``1077874`` while this
+page and the run records were being edited and committed (``1581a7d``
+changes no script). The partition's views
 were matched within 0.5 ps without derates on all 2,312 check arcs at each
 corner and then written with the derates (slow +18.2 to +65.8 ps, typical
 +13.5 to +49.1 ps, fast +10.8 to +40.6 ps on the frozen partition; slow
 +18.9 to +67.5 ps on the kit update's).
 
 The views state the clock insertion below, in ps from the ``clk`` pin, as the
-minimum and maximum clock tree path of a rising edge (frozen design).
+minimum and maximum clock tree path of a rising edge (frozen design). The
+partition's row holds for p26; the top's row was read from t32's views and
+has not been read again from t33's.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +338,4 @@ The top's slow view states a rising maximum below its minimum (its falling
 edge reads 480.9 to 670.7 ps). The run p10 and t18 hand-off showed the same
 on the fast view. The cause is not known, so the parent takes the top's
 insertion at the slow corner from a timing report of the top rather than
-from this view. The top still misses its port-register window at the slow
-corner (README, open items), so its views describe a design that is not
-signed off.
+from this view.

@@ -92,9 +92,11 @@ Open, by class:
   for both corners, about 5 ps from the mean at each, where sign-off picks
   one a corner, so the top's hold repair on EU inputs works with up to 5 ps
   more than sign-off needs.
-- `make handoff` on t33 and t33kit: see doc/integration.rst for the run that
-  wrote the views; the top's own views keep `write_timing_model`'s input
-  check arcs without the derates, which the partition's now carry.
+- `make handoff` ran on p26 and t33 and on p26kit and t33kit (15:08 to
+  15:41, doc/integration.rst); the top's own views keep
+  `write_timing_model`'s input check arcs without the derates, which the
+  partition's now carry, and their clock insertion in doc/integration.rst
+  is still t32's.
 - Cells: 49,099 standard cells in the routed partition and 23,422 at the
   routed top, so the whole design stays far above the requirements' 110,000
   (limits_planned_cells).
