@@ -31,6 +31,8 @@ pending rows, so the rows were removed (`1077874`) and both top sign-off
 runs were made again, whole, on the same databases (14:53 to 15:33):
 SIGNOFF PASS bergamot_grf, 29 passed, and SIGNOFF PASS bergamot_grf_eco,
 30 passed.
+CI (`.ci/run`) passed on a clean clone of `1581a7d`, which holds these
+records, in 9 minutes.
 
 - Partition p26: SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed
   (setup +30.6 ps at SS, hold +4.5 ps at FF, port skew 37.6 ps).
