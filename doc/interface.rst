@@ -546,7 +546,11 @@ written in the next cycle. Its operands leave exactly four cycles after the
 grant, with ``operand_valid`` high for one cycle and ``operand_thread`` naming
 the thread. Operands of one thread therefore leave in the order in which its
 requests were accepted, and operands of different threads in grant order. A
-request that waits holds up only the later requests of its own thread.
+request that waits holds up only the later requests of its own thread. Of the
+requests that find their registers free and, for a load, a tag, the oldest is
+granted in that cycle or the next, whatever the other threads issue. Only a
+drain cycle, a write or return chosen in one of its banks, or the grant of an
+older request can hold it longer.
 
 Latency. A request that is accepted when its EU is otherwise empty gives its
 operands exactly 5 cycles after acceptance: ``operand_valid`` is sampled high at

@@ -235,6 +235,12 @@ banks. When it fails one of them, a younger candidate is granted only if it
 meets every condition, condition 6 included, and otherwise the cycle grants
 nothing. A bank is therefore never read and written in the same cycle.
 
+When the oldest queue head that meets conditions 1 to 3 fails condition 4 or
+5, no younger candidate that makes a late read or is a load is granted in that
+cycle. The head then meets conditions 1 to 5 in the next cycle, unless that is
+a drain cycle, so younger requests of other threads cannot keep it waiting by
+renewing the late read or by taking the last tag.
+
 Physical registers of different threads are disjoint, and one request is
 granted per cycle, so a grant never changes the outcome of another
 candidate's check in the same cycle. A request that depends on a granted one
