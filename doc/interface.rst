@@ -694,9 +694,9 @@ An AXI reset alone
   keeps running. The slave drops its held addresses, data and responses. A
   write that had not been answered may or may not take effect, and a read has
   no effect. A mode change that the ``clk`` side has begun is completed, and
-  its response is never given. A MODE write accepted after the reset is
-  compared with MODE only once that change has finished, and waits until then,
-  so the last MODE write that was answered decides MODE. For example, with
+  its response is never given. A MODE or ERROR write with ``wstrb[0]`` set
+  accepted after the reset waits until that change has finished and is only
+  then performed, so the last MODE write that was answered decides MODE. For example, with
   MODE[0] at 0 and a long send outstanding on EU0, a write of MODE[0] = 1
   waits for EU0. If ``s_axi_aresetn`` alone is pulsed and a write of MODE[0] =
   0 follows, that write waits until the send has returned and the abandoned
@@ -807,10 +807,15 @@ Ordering and conflicts
    * - A MODE write while the EU is busy
      - The EU stops issuing and the write waits until the EU is idle. Reads
        are answered meanwhile.
-   * - A MODE write of the current value, or with ``wstrb[0]`` low
+   * - A MODE or ERROR write with ``wstrb[0]`` low, or a write that gets
+       ``SLVERR``
+     - Answered by the slave at once, with no effect, even while a change
+       withdrawn by an AXI reset is still finishing.
+   * - A MODE write of the current value
      - Answered with ``OKAY`` without holding any EU. It is answered at once
        unless a change withdrawn by an AXI reset is still finishing, in which
-       case it waits for that change and is then compared.
+       case it waits for that change and is then compared. An ERROR write with
+       ``wstrb[0]`` set waits for such a change too.
    * - An AXI read and write at the same time
      - Independent, and either can finish first. A read of a register that the
        write changes returns the old or the new value.
