@@ -606,10 +606,12 @@ AXI4-Lite transactions
 The slave holds one write address, one write datum and one read address.
 ``awready`` and ``wready`` are high while nothing of that channel is held, and
 each held item stays until the write response is accepted. The write is
-performed when both halves are held. ``arready`` is high while no read is held,
-and the read stays held until its data is accepted. A read and a write are
-handled independently, so a read is answered while a write waits for a mode
-change.
+performed when both halves are held. A write that changes no mode bit is
+answered within 4 ``axi_clk`` cycles after both its halves are accepted,
+unless it waits for a change withdrawn by an AXI reset or for a core reset to
+end. ``arready`` is high while no read is held, and the read stays held until
+its data is accepted. A read and a write are handled independently, so a read
+is answered while a write waits for a mode change.
 
 Resets
 ------
