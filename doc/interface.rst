@@ -677,8 +677,10 @@ Clock at power-on
 
 A core reset alone
   Pending bits, tags, staged returns and credits are cleared, MODE is 0 and
-  ERROR is 0. Register contents are kept, except that a writeback or return
-  accepted before the reset may or may not have been written. Operands of
+  ERROR is 0. Register contents are kept. Only a writeback or return that is
+  not yet in its bank when the reset takes effect may be lost. Every accepted
+  write of EU n is in its bank once the EU's ports have been quiet for 16
+  cycles and STATUS bit n reads 1. Operands of
   requests in flight are lost, waiting requests of every thread included, and
   ``operand_valid`` sampled high up to ``clk`` edge 5 belongs to lost requests.
   ``axi_clk`` keeps running and ``axi_phase`` keeps its phase, so the AXI
