@@ -549,15 +549,16 @@ requests were accepted, and operands of different threads in grant order. A
 request that waits holds up only the later requests of its own thread.
 
 Latency. A request that is accepted when its EU is otherwise empty gives its
-operands exactly 5 cycles after acceptance: ``operand_valid`` is sampled high at
-the fifth edge after the edge that accepted it. Otherwise empty means that
+operands exactly 5 cycles after acceptance: ``operand_valid`` is sampled high
+at the fifth edge after the edge that accepted it. Otherwise empty means that
 every earlier request of the EU has given its operands, that no writeback or
-return of the EU has been accepted in the 16 cycles before, and that none of
-the request's enabled registers is waiting for a writeback or is the
-destination of a send whose return was accepted fewer than 64 cycles before or
-not at all. A send also needs a tag of its EU that is not outstanding. Other
-requests can wait longer, for the reasons given in the design specification,
-section Check stage.
+return of the EU has been accepted in the 16 cycles before (edges E-16 to E-1,
+where E accepts the request), and that none of the request's enabled registers
+is waiting for a writeback, including one accepted at E, or is the destination
+of a send whose return was accepted fewer than 64 cycles before or not at all.
+A send also needs a tag of its EU that is not outstanding. Other requests can
+wait longer, for the reasons given in the design specification, section Check
+stage.
 
 Throughput. On the sustained workload of the design specification, the four EUs
 must average at least 1.6 reads per EU per cycle.
