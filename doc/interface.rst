@@ -502,8 +502,9 @@ Addresses are byte offsets on 4 address bits, and registers are 32 bits wide.
        bit waits until that EU is idle (see Mode changes).
    * - STATUS
      - 3:0
-     - Bit n is 1 when EU n has no send outstanding, no return staged or on its
-       way to the partition, and all six credits home.
+     - Bit n is 1 when EU n has no send granted whose return has not been
+       written, no return staged or on its way to the partition, and all six
+       credits home.
    * - STATUS
      - 7:4
      - Bit 4+n is 1 while a mode change of EU n is in progress.
