@@ -367,7 +367,8 @@ given it (``send_tag`` with ``send_tag_valid``, at most one a cycle). The head
 of the queue is taken at grant. The tag and the physical destination are
 reported to the top on ``send_grant``, ``send_grant_tag`` and
 ``send_grant_index``, registered, for one cycle, and the tag leaves with the
-operands on ``operand_tag``. Sends can therefore be granted in consecutive
+operands on ``operand_tag``. Up to four sends of one EU can be granted in
+consecutive cycles, and a longer run gets at most four grants in any five
 cycles. ``operand_tag`` is zero for a request that is not a send.
 
 A send with ``dst_en`` high (a load) takes a tag, and its return writes the
