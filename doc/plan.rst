@@ -307,7 +307,8 @@ Drain cycles
 
 A check cycle is a drain cycle, and grants nothing, when at its start the write
 buffer is full with no entry being written in that cycle, its oldest entry has
-waited 8 cycles, or the oldest entry of the return buffer has waited 8 cycles.
+waited 8 cycles, or the oldest entry of the return buffer has waited 8 cycles
+(for an entry accepted at edge k, the check cycle that ends at edge k+9).
 An entry written out of a full buffer frees its slot in the same cycle, so
 ``wb_ready`` may be high and the check may grant in that cycle. The cycle after it has no cycle-2 read.
 In that cycle a waiting return takes its bank ahead of the write buffer, after
