@@ -674,55 +674,63 @@ Floorplan
 Partition
 ---------
 
-The partition is 219 x 160 um, with a core inset by 2.16 um on every side. The
-eight macros stand in two rows of four on the south edge of the core, with a
-14 um channel between the rows. Columns one and three are mirrored (``MY``) so
-that their pins, which the macro has on its west edge, face east. Columns one
-and two then face each other across channel A, and columns three and four
-across channel B. Each channel holds the write muxes and the first crossbar
-level of its four banks. Buses cross the macros on M5 and M6, which the macros
-leave free, and through the channel between the rows.
+The partition is 233 x 172 um, with a core inset by 2.16 um on every side
+(228.68 x 167.68 um). The eight macros stand in two rows of four on the south
+edge of the core, the south row at y 2.16 um and the north row at y 64.8 um.
+The rows are 15.84 um apart, because the north row starts on the 2.16 um grid
+at least 14 um above the south row. Bank b stands beside channel b/4, west of
+it for even b and east of it for odd b, and in the south row when b%4 is below
+2. Columns one and three are mirrored (``MY``) so that their pins, which the
+macro has on its west edge, face east. Columns one and two then face each other
+across channel A, and columns three and four across channel B. Each channel
+holds the write muxes, the write-data registers and the first crossbar level of
+its four banks. Buses cross the macros on M5 and M6, which the macros leave
+free, and through the channel between the rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 20 18 62
 
    * - Region, west to east
-     - Width (um)
+     - x (um)
      - Contents
    * - West band
-     - 12
+     - 2.16 to 16.15
      - EU pins, arrival register and thread queues, write buffer, bypass
        registers, second crossbar level, output registers
    * - Column 1
-     - 33.25
-     - Bank 0 (south), bank 1 (north), mirrored
+     - 16.15 to 49.40
+     - Bank 0 (south), bank 2 (north), mirrored
    * - Channel A
-     - 26
-     - Write muxes and first crossbar level of banks 0 to 3
+     - 49.40 to 79.43
+     - Write muxes, write-data registers and first crossbar level of banks
+       0 to 3
    * - Column 2
-     - 33.25
-     - Bank 2 (south), bank 3 (north)
+     - 79.43 to 112.68
+     - Bank 1 (south), bank 3 (north)
    * - Middle gap
-     - 2.16
+     - 112.68 to 114.80
      - Backs of columns two and three
    * - Column 3
-     - 33.25
-     - Bank 4 (south), bank 5 (north), mirrored
+     - 114.80 to 148.05
+     - Bank 4 (south), bank 6 (north), mirrored
    * - Channel B
-     - 26
-     - Write muxes and first crossbar level of banks 4 to 7
+     - 148.05 to 178.09
+     - Write muxes, write-data registers and first crossbar level of banks
+       4 to 7
    * - Column 4
-     - 33.25
-     - Bank 6 (south), bank 7 (north)
+     - 178.09 to 211.34
+     - Bank 5 (south), bank 7 (north)
    * - East band
-     - about 15.5
+     - 211.34 to 230.84
      - Spine pins, return buffer, spine registers, send tag queue
 
-The band above the macros is about 46 um tall and holds the scoreboard and the
-check stage, with logic of both bands that does not fit beside the macros. The
-EU pins are on the west edge in the order of the west pin file, and the spine
-pins on the east edge, with ``clk`` at mid height. Signals route on M2 to M6.
+The flow sets a west band of 14 um, channels of 30 um and a middle gap of
+2.16 um, and places each column on the 0.054 um site grid. The band above the
+macros is about 58 um tall and holds the scoreboard and the check stage, with
+logic of both bands that does not fit beside the macros. The EU pins are on
+the west edge in the order of the west pin file, and the spine pins on the
+east edge, with ``clk`` at mid height. Signals route on M2 to M6.
 
 Each channel takes the pins of four macros, 523 each on the facing edges,
 besides its logic, and every bus between the two channels and the bands
@@ -730,17 +738,20 @@ crosses a column of macros. Channels of 16 um with the macro rows 5 um apart
 left 29,247 overflowing global-routing edges (run p5). Channels of 22 um cut
 that to 9,202 (p6), rows 14 um apart to 5,495 (p7), and channels of 26 um with
 a west band of 12 um to 5,266 (p8), where the rest lies over column two. The
-runs are recorded in ``runs/``.
+per-thread queues then grew the partition from 219 x 160 um to 233 x 172 um
+for 52% utilization, and the channels to 30 um for the write-data registers,
+with a west band of 14 um (run p11). The runs are recorded in ``runs/``.
 
 Top
 ---
 
-The top is 458 x 362 um (1.27:1), two partitions wide and two high around
+The top is 486 x 386 um (1.26:1), two partitions wide and two high around
 12 um channels, with 4 um port-buffer strips on the west and east edges and
-the 30 um keep-out above EU3. The east column is mirrored so that its EU pins
-face the east edge, and it sits 30 um lower than the west column, so the
-keep-out lies above EU3. Heights are rounded to 0.192 um, so that the
-partitions' edge pins stay on the top's M4 and M6 tracks.
+the 30 um keep-out above EU3. The core is the die less one row height
+(0.27 um) at the bottom. The east column is mirrored so that its EU pins face
+the east edge, and it sits about 30 um lower than the west column, so the
+keep-out lies above EU3. Heights are rounded to 0.192 um, so that the partitions' edge pins
+stay on the top's M4 and M6 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -752,49 +763,50 @@ partitions' edge pins stay on the top's M4 and M6 tracks.
      - Orientation
    * - West port-buffer strip
      - 0 to 4
-     - 0 to 362
+     - 0 to 386
      -
    * - EU0 (``u_partition0``)
-     - 4 to 223
-     - 202 to 362
+     - 4 to 237
+     - 213.89 to 385.89
      - ``R0``
    * - EU1 (``u_partition1``)
-     - 4 to 223
-     - 30.1 to 190.1
+     - 4 to 237
+     - 29.95 to 201.95
      - ``R0``
    * - Send-return strip
-     - 4 to 223
-     - 0 to 30.1
+     - 4 to 237
+     - 0 to 29.95
      -
    * - Spine
-     - 223 to 235
-     - 0 to 362
+     - 237 to 249
+     - 0 to 386
      -
    * - EU2 (``u_partition2``)
-     - 235 to 454
-     - 0.4 to 160.4
+     - 249 to 482
+     - 0.38 to 172.38
      - ``MY``
    * - EU3 (``u_partition3``)
-     - 235 to 454
-     - 171.8 to 331.8
+     - 249 to 482
+     - 183.94 to 355.94
      - ``MY``
    * - East port-buffer strip
-     - 454 to 458
-     - 0 to 332
+     - 482 to 486
+     - 0 to 356
      -
    * - Keep-out
-     - 428 to 458
-     - 332 to 362
+     - 456 to 486
+     - 356 to 386
      -
 
-The spine and the gaps between the two partitions of each column (y 190.1 to
-202 in the west column, y 160.4 to 171.8 in the east) are channels of at most
-12 um. The spine carries the return bus north, the clock trunk and their
-repeaters. The send-return strip holds the send-return unit with its four
-macros, the AXI4-Lite slave, the divider and the reset synchronizers, beside
-their south-edge pins. The area above EU3 west of the keep-out holds no unit.
-The keep-out is 30 x 30 um and blocks every layer, since it holds the core's
-process monitor and thermal sensor.
+The spine and the gaps between the two partitions of each column (y 201.95
+to 213.89 in the west column, y 172.38 to 183.94 in the east) are channels of
+at most 12 um. The spine carries the return bus north, the clock trunk and
+their repeaters. The send-return strip holds the send-return unit with its
+four macros, the AXI4-Lite slave, the divider and the reset synchronizers,
+beside their south-edge pins. The rows above EU3 end at its west edge, so the
+area above EU3 west of the keep-out holds no cell. The keep-out is 30 x 30 um
+and blocks every layer, since it holds the core's process monitor and thermal
+sensor.
 
 .. list-table::
    :header-rows: 1
@@ -803,16 +815,18 @@ process monitor and thermal sensor.
    * - Edge
      - Pins
    * - West
-     - EU0 along y 202 to 362 and EU1 along y 30 to 190, each in its
+     - EU0 along y 214 to 386 and EU1 along y 30 to 202, each in its
        partition's order
    * - East
-     - EU3 along y 172 to 332 and EU2 along y 0 to 160
+     - EU3 along y 184 to 356 and EU2 along y 0 to 172
    * - South
-     - Send returns, AXI4-Lite, ``clk`` (at the spine), resets,
-       ``axi_phase``, ``scan_en``, scan chains, all within x 4 to 223, since
-       EU2 covers the rest of the edge
+     - Send returns, AXI4-Lite, resets, ``axi_phase``, ``scan_en`` and the
+       top's own scan chains along the strip (x 6 to 235), ``clk`` and the
+       scan ports of chains 8 to 15 at the foot of the spine (x 238 to 248).
+       EU2 covers the rest of the edge.
    * - North
-     - None
+     - Scan ports of chains 4 to 7 and 16 to 19 at the head of the spine
+       (x 238 to 248)
 
 Signals route on M1 to M7 at the top, and M8 and M9 carry only power.
 
@@ -1150,16 +1164,21 @@ Pins
      - 1,646
      - EU2 and EU3, 823 each
    * - Top, south
-     - 398
+     - 382
      - Returns 263, AXI4-Lite 90, clock, resets, ``axi_phase``, ``scan_en``
-       and scan 45
+       and scan 29
+   * - Top, north
+     - 16
+     - Scan of chains 4 to 7 and 16 to 19
 
 The counts are at ``TAG_BITS`` = 5, the value at ``SEND_TAGS`` = 32, and
 include the four ``issue_ready`` bits and ``operand_thread``. Over the range of
-``SEND_TAGS`` an EU has 823 to 825 pins. A partition edge of 160 um has 3,333
-M4 tracks at 48 nm, so 823 pins take about one track in four, or one in seven
-with M6 as well. The south edge of the top has about 219 um of M5 tracks, 4,560
-of them, for 398 pins.
+``SEND_TAGS`` an EU has 823 to 825 pins. A partition's pins are spread over
+the height of its core, 167.7 um in run p26, which holds 3,493 M4 tracks at
+48 nm, so 823 pins take about one track in four, or one in seven with M6 as
+well. The top's south edge spreads 365 pins over 229 um of the strip under
+EU1, 4,770 M5 tracks, and 17 over the 10 um at the foot of the spine, 208
+tracks. The head of the spine takes the 16 north pins on the same 10 um.
 
 Port budgets
 ------------
@@ -1302,8 +1321,8 @@ the two levels add. It is split into 0.8% (5.0 mV) inside a partition and 2.2%
      - 146
      - 350
 
-350 mW at 0.63 V is about 0.56 A, and over 458 x 362 um (0.166 mm2) about
-2.1 W/mm2. One partition draws about 127 mA through its M6 pins. The macro
+350 mW at 0.63 V is about 0.56 A, and over 486 x 386 um (0.188 mm2) about
+1.9 W/mm2. One partition draws about 127 mA through its M6 pins. The macro
 figures are the assumed 6 mW and 3 mW for every macro active, and the logic
 figures are estimates.
 
