@@ -502,8 +502,9 @@ Addresses are byte offsets on 4 address bits, and registers are 32 bits wide.
        bit waits until that EU is idle (see Mode changes).
    * - STATUS
      - 3:0
-     - Bit n is 1 when EU n has no send outstanding, no return staged or on its
-       way to the partition, and all six credits home.
+     - Bit n is 1 when EU n has no send granted whose return has not been
+       written, no return staged or on its way to the partition, and all six
+       credits home.
    * - STATUS
      - 7:4
      - Bit 4+n is 1 while a mode change of EU n is in progress.
@@ -553,15 +554,16 @@ drain cycle, a write or return chosen in one of its banks, or the grant of an
 older request can hold it longer.
 
 Latency. A request that is accepted when its EU is otherwise empty gives its
-operands exactly 5 cycles after acceptance: ``operand_valid`` is sampled high at
-the fifth edge after the edge that accepted it. Otherwise empty means that
+operands exactly 5 cycles after acceptance: ``operand_valid`` is sampled high
+at the fifth edge after the edge that accepted it. Otherwise empty means that
 every earlier request of the EU has given its operands, that no writeback or
-return of the EU has been accepted in the 16 cycles before, and that none of
-the request's enabled registers is waiting for a writeback or is the
-destination of a send whose return was accepted fewer than 64 cycles before or
-not at all. A send also needs a tag of its EU that is not outstanding. Other
-requests can wait longer, for the reasons given in the design specification,
-section Check stage.
+return of the EU has been accepted in the 16 cycles before (edges E-16 to E-1,
+where E accepts the request), and that none of the request's enabled registers
+is waiting for a writeback, including one accepted at E, or is the destination
+of a send whose return was accepted fewer than 64 cycles before or not at all.
+A send also needs a tag of its EU that is not outstanding. Other requests can
+wait longer, for the reasons given in the design specification, section Check
+stage.
 
 Throughput. On the sustained workload of the design specification, the four EUs
 must average at least 1.6 reads per EU per cycle.
@@ -610,10 +612,12 @@ AXI4-Lite transactions
 The slave holds one write address, one write datum and one read address.
 ``awready`` and ``wready`` are high while nothing of that channel is held, and
 each held item stays until the write response is accepted. The write is
-performed when both halves are held. ``arready`` is high while no read is held,
-and the read stays held until its data is accepted. A read and a write are
-handled independently, so a read is answered while a write waits for a mode
-change.
+performed when both halves are held. A write that changes no mode bit is
+answered within 4 ``axi_clk`` cycles after both its halves are accepted,
+unless it waits for a change withdrawn by an AXI reset or for a core reset to
+end. ``arready`` is high while no read is held, and the read stays held until
+its data is accepted. A read and a write are handled independently, so a read
+is answered while a write waits for a mode change.
 
 Resets
 ------
@@ -679,8 +683,10 @@ Clock at power-on
 
 A core reset alone
   Pending bits, tags, staged returns and credits are cleared, MODE is 0 and
-  ERROR is 0. Register contents are kept, except that a writeback or return
-  accepted before the reset may or may not have been written. Operands of
+  ERROR is 0. Register contents are kept. Only a writeback or return that is
+  not yet in its bank when the reset takes effect may be lost. Every accepted
+  write of EU n is in its bank once the EU's ports have been quiet for 16
+  cycles and STATUS bit n reads 1. Operands of
   requests in flight are lost, waiting requests of every thread included, and
   ``operand_valid`` sampled high up to ``clk`` edge 5 belongs to lost requests.
   ``axi_clk`` keeps running and ``axi_phase`` keeps its phase, so the AXI
@@ -698,9 +704,9 @@ An AXI reset alone
   keeps running. The slave drops its held addresses, data and responses. A
   write that had not been answered may or may not take effect, and a read has
   no effect. A mode change that the ``clk`` side has begun is completed, and
-  its response is never given. A MODE write accepted after the reset is
-  compared with MODE only once that change has finished, and waits until then,
-  so the last MODE write that was answered decides MODE. For example, with
+  its response is never given. A MODE or ERROR write with ``wstrb[0]`` set
+  accepted after the reset waits until that change has finished and is only
+  then performed, so the last MODE write that was answered decides MODE. For example, with
   MODE[0] at 0 and a long send outstanding on EU0, a write of MODE[0] = 1
   waits for EU0. If ``s_axi_aresetn`` alone is pulsed and a write of MODE[0] =
   0 follows, that write waits until the send has returned and the abandoned
@@ -811,10 +817,15 @@ Ordering and conflicts
    * - A MODE write while the EU is busy
      - The EU stops issuing and the write waits until the EU is idle. Reads
        are answered meanwhile.
-   * - A MODE write of the current value, or with ``wstrb[0]`` low
+   * - A MODE or ERROR write with ``wstrb[0]`` low, or a write that gets
+       ``SLVERR``
+     - Answered by the slave at once, with no effect, even while a change
+       withdrawn by an AXI reset is still finishing.
+   * - A MODE write of the current value
      - Answered with ``OKAY`` without holding any EU. It is answered at once
        unless a change withdrawn by an AXI reset is still finishing, in which
-       case it waits for that change and is then compared.
+       case it waits for that change and is then compared. An ERROR write with
+       ``wstrb[0]`` set waits for such a change too.
    * - An AXI read and write at the same time
      - Independent, and either can finish first. A read of a register that the
        write changes returns the old or the new value.
