@@ -1,6 +1,7 @@
 const
   THREADS: 2;
-  REGS: 3;
+  REGS: 5;
+  WRITTEN_REGS: 3;
   ISSUE_DEPTH: 2;
   WB_DEPTH: 2;
   CREDITS: 2;
@@ -20,7 +21,8 @@ const
   -- 5 grants a younger candidate without the bank condition, 6 lets the
   -- arrival register compete while its thread's queue holds a request, 7
   -- leaves the arrival register out of the ready bits, 8 marks a head as
-  -- held although a return cleared its register
+  -- held although a return cleared its register, 9 and 10 grant a younger
+  -- late read (9) or load (10) while the oldest ready head meets a late read
   INJECT_FAULT: 0;
 
 type
@@ -106,15 +108,21 @@ var
   tag_flight: boolean;
   sends_outstanding: 0..TAGS;
 
+  -- thread of the oldest ready head that met a late read in the last
+  -- cycle, or THREADS
+  late_waiter: 0..THREADS;
+
   -- eu side
   owed: array [reg_t] of boolean;
   returnable: array [reg_t] of boolean;
 
--- registers 0 and 1 belong to thread 0 and share bank 0, register 2
--- belongs to thread 1 and lies in bank 1
+-- registers 0 and 1 belong to thread 0 and share bank 0, register 2 belongs
+-- to thread 1 and lies in bank 1. registers 3 (thread 0) and 4 (thread 1)
+-- lie in bank 1 and are only read. the two banks stand for banks of
+-- different channels.
 function bank_of(index: reg_t): bank_t;
 begin
-  return (index = 2 ? 1 : 0);
+  return (index < 2 ? 0 : 1);
 end;
 
 function newest_match(index: reg_t): 0..WB_DEPTH;
@@ -171,6 +179,8 @@ begin
   switch kind
   case 0:
     request.src0 := 0;
+    request.src1_en := true;
+    request.src1 := 3;
     request.dst_en := true;
     request.dst := 0;
   case 1:
@@ -181,12 +191,14 @@ begin
     request.src1 := 1;
     request.send := INJECT_FAULT = 4;
   case 2:
-    request.src0_en := false;
+    request.src0 := 0;
     request.dst_en := true;
     request.dst := 1;
     request.send := true;
   case 3:
     request.src0 := 2;
+    request.src1_en := true;
+    request.src1 := 4;
     request.dst_en := true;
     request.dst := 2;
   case 4:
@@ -207,6 +219,7 @@ end;
 function stray_allowed(index: reg_t): boolean;
 begin
   return STRAY_WRITEBACKS
+       & index < WRITTEN_REGS
        & !pending[index]
        & !(stage2.valid & ((stage2.request.src0_en & stage2.request.src0 = index)
                           | (stage2.request.src1_en & stage2.request.src1 = index)))
@@ -215,7 +228,8 @@ end;
 
 function late_read(request: request_t): boolean;
 begin
-  return request.src0_en & request.src1_en & request.src0 != request.src1;
+  return request.src0_en & request.src1_en & request.src0 != request.src1
+       & bank_of(request.src0) = bank_of(request.src1);
 end;
 
 function reads_bank(request: request_t; b: bank_t): boolean;
@@ -292,8 +306,8 @@ begin
   return !forced & (!request.send | tag_count > 0);
 end;
 
--- pending, tag, drain and late-read conditions of the check stage
-function may_go(c: candidate_t; forced: boolean): boolean;
+-- pending, tag and drain conditions of the check stage
+function ready(c: candidate_t; forced: boolean): boolean;
 var request: request_t;
 begin
   if !candidate_valid(c) then
@@ -302,9 +316,30 @@ begin
   request := candidate_request(c);
   return !forced
        & registers_free(request)
-       & (!request.send | tag_count > 0)
-       & !(stage2.valid & late_read(stage2.request)
-           & reads_bank(request, bank_of(stage2.request.src1)));
+       & (!request.send | tag_count > 0);
+end;
+
+-- the banks lie in different channels, so a request with both sources in
+-- the channel of the late read also reads its bank
+function meets_late_read(request: request_t): boolean;
+begin
+  return stage2.valid & late_read(stage2.request)
+       & reads_bank(request, bank_of(stage2.request.src1));
+end;
+
+function may_go(c: candidate_t; forced: boolean): boolean;
+begin
+  if !ready(c, forced) then
+    return false;
+  end;
+  return !meets_late_read(candidate_request(c));
+end;
+
+-- candidates younger than hold_rank that make a late read or take a tag
+function held_back(rank: candidate_t; hold_rank: candidate_t; request: request_t): boolean;
+begin
+  return rank > hold_rank
+       & ((late_read(request) & INJECT_FAULT != 9) | (request.send & INJECT_FAULT != 10));
 end;
 
 function cleared(request: request_t; edge_clear: array [reg_t] of boolean): boolean;
@@ -415,6 +450,7 @@ begin
   tag_count := 0;
   tag_flight := false;
   sends_outstanding := 0;
+  late_waiter := THREADS;
   for r: reg_t do
     pending[r] := false;
     bank[r] := true;
@@ -423,9 +459,9 @@ begin
   end;
 end;
 
--- thread 0 offers r0 into r0, r0 and r1 with no result or as a store, and
--- a load to r1. thread 1 offers r2 into r2 and a load to r2. kind KINDS is
--- an idle issue port.
+-- thread 0 offers r0 and r3 into r0, r0 and r1 with no result or as a
+-- store, and a load to r1 that reads r0. thread 1 offers r2 and r4 into r2,
+-- which is a late read, and a load to r2. kind KINDS is an idle issue port.
 ruleset kind: 0..KINDS; writeback: choice_t; launch: choice_t do
   rule "clock"
     (kind != KINDS -> issue_ready[kind_thread(kind)])
@@ -450,11 +486,24 @@ ruleset kind: 0..KINDS; writeback: choice_t; launch: choice_t do
   var edge_clear: array [reg_t] of boolean;
   var held_next: array [thread_t] of boolean;
   var found: boolean;
+  var order: array [candidate_t] of candidate_t;
+  var reserved_rank: candidate_t;
+  var ready_rank: candidate_t;
+  var hold_rank: candidate_t;
+  var waiter: 0..THREADS;
   begin
     -- drain request from the ages at the start of the cycle
     forced := (write_count = WB_DEPTH & write_chosen = WB_DEPTH)
             | (write_count > 0 & write_buffer[0].age >= DRAIN_WAIT)
             | (return_count > 0 & return_buffer[0].age >= DRAIN_WAIT);
+
+    -- the oldest ready head that met a late read meets the pending, tag and
+    -- late-read conditions in the next cycle, unless that is a drain cycle
+    if late_waiter != THREADS & !forced then
+      if !may_go(late_waiter, forced) then
+        error "the oldest ready head cannot go in the cycle after it met a late read";
+      end;
+    end;
 
     -- no bank is read and written in one cycle
     for b: bank_t do
@@ -521,12 +570,17 @@ ruleset kind: 0..KINDS; writeback: choice_t; launch: choice_t do
 
     -- write arbiter: keep free the banks of the reserved candidate and of
     -- the late read in the next cycle
-    reserved := THREADS+1;
     for rank: candidate_t do
-      candidate := candidate_at(rank);
+      order[rank] := candidate_at(rank);
+    end;
+    reserved := THREADS+1;
+    reserved_rank := THREADS+1;
+    for rank: candidate_t do
+      candidate := order[rank];
       if reserved = THREADS+1 & candidate != THREADS+1 then
         if reservable(candidate, forced) then
           reserved := candidate;
+          reserved_rank := rank;
         end;
       end;
     end;
@@ -557,29 +611,54 @@ ruleset kind: 0..KINDS; writeback: choice_t; launch: choice_t do
       next_return := oldest_return(kept_bank);
     end;
 
+    -- oldest ready head. while it meets the late read of the last grant, no
+    -- younger late read or load goes, so none can renew the conflict or take
+    -- the tag before it.
+    ready_rank := THREADS+1;
+    for rank: candidate_t do
+      candidate := order[rank];
+      if ready_rank = THREADS+1 & candidate < THREADS then
+        if ready(candidate, forced) then
+          ready_rank := rank;
+        end;
+      end;
+    end;
+    waiter := THREADS;
+    hold_rank := THREADS+1;
+    if ready_rank != THREADS+1 then
+      if meets_late_read(queue[order[ready_rank]][0]) then
+        waiter := order[ready_rank];
+        hold_rank := ready_rank;
+      end;
+    end;
+
     -- check stage, cycle 1. the reserved candidate goes without the bank
     -- condition, which the bank check above then judges.
     granted := THREADS+1;
     if reserved != THREADS+1 then
       if may_go(reserved, forced) then
-        granted := reserved;
+        if !held_back(reserved_rank, hold_rank, candidate_request(reserved)) then
+          granted := reserved;
+        end;
       end;
     end;
     for rank: candidate_t do
-      candidate := candidate_at(rank);
+      candidate := order[rank];
       if granted = THREADS+1 & candidate != THREADS+1 then
         if may_go(candidate, forced) then
           head := candidate_request(candidate);
-          found := false;
-          for b: bank_t do
-            if reads_bank(head, b)
-               & ((next_write != WB_DEPTH & bank_of(write_buffer[next_write].index) = b)
-                  | (next_return != CREDITS & bank_of(return_buffer[next_return].index) = b)) then
-              found := true;
+          if !held_back(rank, hold_rank, head) then
+            found := false;
+            for b: bank_t do
+              if reads_bank(head, b)
+                 & ((next_write != WB_DEPTH & bank_of(write_buffer[next_write].index) = b)
+                    | (next_return != CREDITS & bank_of(return_buffer[next_return].index) = b)) then
+                found := true;
+              end;
             end;
-          end;
-          if !found | INJECT_FAULT = 5 then
-            granted := candidate;
+            if !found | INJECT_FAULT = 5 then
+              granted := candidate;
+            end;
           end;
         end;
       end;
@@ -795,6 +874,7 @@ ruleset kind: 0..KINDS; writeback: choice_t; launch: choice_t do
     for t: thread_t do
       held[t] := held_next[t];
     end;
+    late_waiter := waiter;
 
     -- issue port, cycle 0
     if kind != KINDS then

@@ -1,7 +1,7 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_NAMES := grf_messages grf_pipeline
 MODEL_FAULTS_grf_messages := 1 2 3 4 5
-MODEL_FAULTS_grf_pipeline := 1 2 3 4 5 6 7 8
+MODEL_FAULTS_grf_pipeline := 1 2 3 4 5 6 7 8 9 10
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off
