@@ -140,21 +140,33 @@ blocking of the FIFO across EUs is left to the bench.
 Pipeline model
 --------------
 
-Size: two threads and three registers, so that requests meet across threads
+Size: two threads and five registers, so that requests meet across threads
 and the write arbiter can choose between banks. Registers r0 and r1 belong to
-thread 0 and share bank 0, and r2 belongs to thread 1 and lies in bank 1. Each
-thread has a queue of two behind the one arrival register, the write buffer
-and the return buffer hold two entries each with two credits, and the tag
-queue holds one tag.
+thread 0 and share bank 0, and r2 belongs to thread 1 and lies in bank 1.
+Registers r3 (thread 0) and r4 (thread 1) also lie in bank 1 and are only
+read, so their pending bits stay clear and no writeback is offered for them.
+The two banks stand for banks of different channels. Each thread has a queue
+of two behind the one arrival register, the write buffer and the return
+buffer hold two entries each with two credits, and the tag queue holds one
+tag.
 
 Each clock the environment may present one request at the issue port, one
 writeback and one return from the top. Thread 0 offers three requests: a read
-of r0 that writes r0, a read of r0 and r1 with no result, which takes the
-late read and also stands for a store, and a load to r1 with no source. Thread
-1 offers a read of r2 that writes r2 and a load to r2. A request is offered
+of r0 and r3 that writes r0, a read of r0 and r1 with no result, which takes
+the late read in bank 0 and also stands for a store, and a load to r1 that
+reads r0. Thread 1 offers a read of r2 and r4 that writes r2, which takes the
+late read in bank 1, and a load to r2 with no source. A request is offered
 only when the ready bit of its thread is high. A store enters the queue
 without its send bit, exactly like a request with no destination, so it needs
 no kind of its own.
+
+The requests are chosen so that younger requests of the other thread can
+keep the oldest ready head waiting on late reads. Thread 0's write of r0
+reads both banks, so it meets the late read of either thread, and its load
+meets the late read in bank 0 and can lose the tag to thread 1's load. Late
+reads in both banks are needed, because a late read holds every request of
+its bank in the next cycle, so two late reads in one bank are never granted
+in consecutive cycles.
 
 The model follows the design cycle by cycle. The arrival register, the thread
 queues and the age order are kept as in the design specification, with the
@@ -162,7 +174,16 @@ age order stored as the list of threads of the queued requests in acceptance
 order, which gives the same order as the age relation over the slots. The
 check stage takes the queue heads and the arrival register as candidates and
 applies the pending check of both sources and the destination, the tag check,
-the forced-drain stall, the late-read stall and the bank condition.
+the forced-drain stall, the late-read stall and the bank condition. The
+channel condition is not modelled, because each bank stands for its own
+channel, so a request with both sources in the channel of a late read also
+reads its bank.
+
+The oldest queue head that meets the pending, tag and drain conditions is the
+ready head. When the ready head meets the late read of the previous grant, no
+younger candidate that makes a late read or is a load is granted in that
+cycle. The arrival register is never the ready head, since it is younger than
+every queue head.
 
 The write arbiter runs beside the check stage and follows the registered rule
 of the design specification. It keeps free the banks of the next cycle's late
@@ -213,6 +234,10 @@ Checks:
      - a head marked as held never meets its pending check, so the arbiter
        never passes over a candidate that could be granted, and the oldest
        candidate that may go is still the one granted
+   * - late-read wait
+     - a ready head that meets a late read meets the pending, tag and
+       late-read conditions in the next cycle, unless that is a drain cycle.
+       The model keeps the thread of that head for one cycle to check this
    * - order per thread
      - a request is granted only when no older request of its thread waits,
        and the arrival register never moves into a full queue. Operands leave
@@ -238,11 +263,10 @@ The forced drain starts after 2 cycles of waiting instead of the design's 8,
 which keeps the age counters small.
 
 Left out: mode changes and the hold, so large mode and its copied ready bits,
-resets, threads 2 and 3, the second bank channel and its two-selections rule
-(both banks lie in channel A, and the bank rule already holds every request of
-thread 0 behind a late read), requests that read one register through both
-sources, operand values of disabled sources, and the latency from the top's
-FIFO to the partition, which the model shortens to one cycle. Because a return
+resets, threads 2 and 3, channels of more than one bank and the channel
+condition with them, requests that read one register through both sources,
+operand values of disabled sources, and the latency from the top's FIFO to
+the partition, which the model shortens to one cycle. Because a return
 may be launched in any later cycle, every arrival time of the longer path is
 still covered. The top refills the tag queue one cycle after the tag becomes
 free. The pending state of each queue slot is looked up directly, and the
@@ -255,7 +279,10 @@ A request that is never granted is not caught as such, because the
 environment may hold back a writeback for any number of cycles, so a bounded
 wait on requests would fail on the environment alone. The pending check
 above gives every pending bit a writer, and only the bounded waits of the
-write and return buffers are checked.
+write and return buffers are checked. The late-read wait check bounds only
+the wait that younger late reads and loads can cause. A ready head that
+waits for a write or return chosen in its banks, or behind the grant of an
+older request, is not bounded by the model.
 
 Decisions taken in the models
 -----------------------------
@@ -324,40 +351,57 @@ while the models were written. The specification must state them.
 Results
 -------
 
-Runs of the committed models, with two threads each on a shared host:
+``make model`` was run at commit 8d3bca4, which adds the late-read wait to
+the pipeline model, and at 3b5e8d0 before it. Both runs used two threads each
+on one host, on which another job kept 12 of the 15 cores busy.
 
 .. list-table::
    :header-rows: 1
 
-   * - command
+   * - commit
      - model
      - states
      - time
      - result
-   * - ``make model``
+   * - 8d3bca4
      - message
      - 3,483,216
-     - 123 s
+     - 117 s
      - no error
-   * - ``make model``
+   * - 8d3bca4
+     - pipeline
+     - 1,463,800
+     - 159 s
+     - no error
+   * - 3b5e8d0
+     - message
+     - 3,483,216
+     - 103 s
+     - no error
+   * - 3b5e8d0
      - pipeline
      - 1,357,587
-     - 133 s
+     - 129 s
      - no error
 
-The message model spends part of its time on the liveness properties. Other
-jobs loaded the host during these runs. The held bits add about 40% to the
-pipeline model, which had 976,001 states and took 87 s when its arbiter
-judged the candidates by the check stage's own conditions on the same state.
-The pipeline model with a single issue queue, one thread and one bank had
-2,195,102 states and took 176 s.
+The message model is the same in both commits, so its two times show how much
+the load on the host moves a figure. The message model spends part of its
+time on the liveness properties. The changes of 8d3bca4 add 8% to the states
+of the pipeline model and about 25% to its time.
+
+Earlier runs on another host gave these figures for older versions of the
+pipeline model. With the held bits it had 1,357,587 states in 133 s. It had
+976,001 states and took 87 s when its arbiter judged the candidates by the
+check stage's own conditions on the same state. With a single issue queue,
+one thread and one bank it had 2,195,102 states and took 176 s.
 
 Injected faults
 ---------------
 
-``make model-faults`` gave a counterexample for every variant below. The
-traces are from the logs of that run. Two threads search in parallel, so
-the trace found, and its length, can change from run to run.
+``make model-faults`` gave a counterexample for every variant below at commit
+8d3bca4, in 4 min 55 s. The traces are from the logs of that run. Two threads
+search in parallel, so the trace found, and its length, can change from run
+to run.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +426,8 @@ the trace found, and its length, can change from run to run.
    * - message 3
      - a return is written while an older writeback of its register waits in
        the write buffer
-     - a write of r1 is granted and written back, and its entry waits in the
-       write buffer. A send to r1 is granted and returns, the return is
+     - a write of r0 is granted and written back, and its entry waits in the
+       write buffer. A send to r0 is granted and returns, the return is
        written, and the waiting entry now holds older data than the bank,
        which it will overwrite
      - sends
@@ -424,10 +468,10 @@ the trace found, and its length, can change from run to run.
    * - pipeline 5
      - a candidate younger than the reserved one is granted without the bank
        condition
-     - thread 0's read of r0 into r0 is granted, and a second one reaches the
-       head of its queue with r0 pending. It is not yet held in its first
-       cycle of waiting, so it is reserved. Thread 1's read of r2 arrives.
-       The arbiter keeps bank 0 for the thread 0 head and chooses a
+     - thread 0's load to r1 is granted, and its read of r0 and r1 reaches
+       the head of its queue with r1 pending. It is not yet held in its first
+       cycle of waiting, so it is reserved. Thread 1's read of r2 and r4
+       arrives. The arbiter keeps bank 0 for the thread 0 head and chooses a
        write-buffer entry of r2, the thread 0 head fails its pending check,
        thread 1's request is granted, and in the next cycle bank 1 is read
        and written
@@ -436,30 +480,46 @@ the trace found, and its length, can change from run to run.
    * - pipeline 6
      - the arrival register competes while its thread's queue holds a
        request
-     - thread 0's read of r0 into r0 is granted and a second one waits on
-       r0 in the queue. A load to r1 of thread 0 arrives and is granted ahead
-       of it
+     - thread 0's load to r1 takes the only tag, and thread 1's load to r2
+       then waits for a tag at the head of its queue. Thread 1's read of r2
+       and r4 arrives and is granted ahead of it
      - dependent, and the grant order checked against the reference model in
        every run
    * - pipeline 7
      - the ready bit counts the queue but not the arrival register
-     - a load to r1 of thread 0 is granted, and its read of r0 and r1 then
-       waits on r1 at the head of the queue. Two reads of r0 into r0 follow
-       in consecutive cycles. The ready bit counts only the queue, so the
-       second is accepted while the first is still in the arrival register,
-       and it finds the queue full
+     - four of thread 0's reads of r0 and r3 into r0 arrive in consecutive
+       cycles. The first is granted and the second waits on r0 at the head of
+       the queue. The ready bit counts only the queue, so the fourth is
+       accepted while the third is still in the arrival register, and it
+       finds the queue full
      - dependent
    * - pipeline 8
      - the held bit ignores return writes and is cleared only by a writeback
        clear
-     - thread 0's reads of r0 into r0 and loads to r1 alternate. The second
-       load reaches the head of the queue while r1 is still pending for the
-       first, fails its pending check and is marked as held. The first load's
-       return of r1 is written at the next edge, the mark stays, and in the
-       following cycle a held head has no pending register (found after 12
-       steps and 1,031,086 states)
+     - thread 1's load to r2 is granted, and two of its reads of r2 and r4
+       into r2 follow. The first waits on r2 at the head of the queue and is
+       marked as held. The load's return of r2 is written, the mark stays,
+       and in the next cycle a held head has no pending register (found after
+       12 steps and 770,860 states)
      - workload, whose grant check compares every decided grant with the
        reference model
+   * - pipeline 9
+     - a younger late read is granted while the ready head meets a late read
+     - thread 0's two reads of r0 and r1 arrive in consecutive cycles, and
+       its read of r0 and r3 into r0 waits behind the second, which meets the
+       late read of the first and is granted a cycle later. The read of r0
+       and r3 is then the ready head and meets that late read in bank 0.
+       Thread 1's younger read of r2 and r4 is granted, and in the next cycle
+       the ready head meets its late read in bank 1 (6 steps)
+     - none yet, since the bench's grant check and the reference model still
+       let younger late reads and loads go in that cycle
+   * - pipeline 10
+     - a younger load is granted while the ready head meets a late read
+     - as for variant 9, with thread 0's load to r1 behind its second read
+       of r0 and r1. The load is the ready head and meets the late read in
+       bank 0. Thread 1's younger load to r2 is granted and takes the only
+       tag, so in the next cycle the ready head has no tag (6 steps)
+     - none yet, as for variant 9
 
 A fault that takes the bypass data from its write-buffer slot in cycle 4
 instead of registering it in cycle 2 was also tried, in an earlier version
@@ -479,12 +539,13 @@ store holds a tag taken out. It then ended after 7 steps on the data check,
 when the store's return wrote r0, which shows that the data check alone would
 also catch that fault.
 
-The pipeline model was also run once with a rumur ``liveness`` property
-that every request is granted and every pending bit clears, reachable from
-every state. It explored 1,357,134 states without an error in about 132
-s, and at the limit of 300 s about 1,190,000 of its liveness constraints
-were still unproved, so the run failed on time and the property was not
-kept. Requests that are never granted are therefore still left to the bench.
+A version of the pipeline model before the late-read wait was also run once
+with a rumur ``liveness`` property that every request is granted and every
+pending bit clears, reachable from every state. It explored 1,357,134
+states without an error in about 132 s, and at the limit of 300 s about
+1,190,000 of its liveness constraints were still unproved, so the run failed
+on time and the property was not kept. Requests that are never granted are
+therefore still left to the bench.
 
 Larger pipeline models were cut down to stay within 300 seconds. With
 eighteen request kinds over both threads and two tags the search had not
@@ -493,6 +554,13 @@ source it passed with 2,211,365 states in 220 s, and with seven kinds and no
 stray writebacks with 1,521,210 states in 223 s on one thread. The committed
 model drops the write of r1, whose bypass the stray writebacks of r1 still
 exercise.
+
+While the late-read wait was added, thread 0's load first read r3 instead
+of r0. Variant 10 then gave no counterexample and the search ended with
+1,503,564 states in 201 s. The only late read in bank 1 is thread 1's read of
+r2 and r4, which sets r2 pending, so thread 1's load to r2 always failed its
+pending check in the cycle in which it could have taken the tag. The load
+reads r0 since then, so that thread 0's own late read can make it wait.
 
 The single-queue pipeline model was run with the design's drain threshold
 of 8, without stray writebacks, and passed with 1,775,037 states in 113
