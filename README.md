@@ -64,7 +64,7 @@ run is in the table of runs/index.rst. Each row still open stands in
 | Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p26) | p26 |
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
 | Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p26); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t33) | p26, t33 |
-| Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 123 s, pipeline 1,357,587 in 133 s), every seeded fault caught | `eb3cd5a` |
+| Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 117 s, pipeline 1,463,800 in 159 s, two threads beside a layout run), every seeded fault caught, pipeline faults 9 and 10 (younger late read or load granted while the oldest ready head waits) included | `8d3bca4` |
 | Core clock, partition, func | 1.0 GHz, WNS >= 0 | +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (SIGNOFF PASS, p26); kit update with the raised capacitance +11.1, +122.1, +167.8 ps (SIGNOFF PASS, p26kit) | p26, p26kit, `d791dd3` |
 | Core clock, top, func | 1.0 GHz and 500 MHz | +8.8 ps at SS, +134.3 ps at TT, +182.3 ps at FF in func, +2.65 ns at SS in shift (SIGNOFF PASS, t33); kit update with the raised capacitance +8.6, +117.2, +166.2 ps (SIGNOFF PASS, t33kit) | t33, t33kit, `d791dd3` |
 | Partition utilization | 52% | 51.1% at sign-off after routing and repair (p26); core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p26 |
