@@ -452,7 +452,24 @@ proc split_clock_net {net} {
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
   utl::info FLW 585 "[$net getName]: [llength $far] of [llength $sinks] pins move to $name on $net_name"
+  set ::clock_nets_split 1
   return 1
+}
+
+# parasitics after a split
+# The moved clock pins leave both nets flagged for a new estimate, and the
+# next timing query stopped the partition's stage (EST-0104, run p27), so the
+# estimate is made again and the routed parasitics read over it.
+set ::clock_nets_split 0
+proc refresh_split_parasitics {} {
+  if {!$::clock_nets_split} {
+    return
+  }
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_routed.spef
+  }
+  set ::clock_nets_split 0
 }
 
 # clock slew at register pins

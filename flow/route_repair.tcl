@@ -69,11 +69,14 @@ if {$moved} {
 utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
 utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
 utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
+refresh_split_parasitics
 if {[info procs ::level_repair_steps] ne ""} {
   ::level_repair_steps
+  refresh_split_parasitics
 }
 foreach pass {1 2 3} {
   repair_clock_slew 60
+  refresh_split_parasitics
 }
 utl::info FLW 557 "[delay_capture_registers 30 25 3 $::env(OBJECTS_DIR)/6_0_routed.spef] registers clocked later"
 swap_to_slvt 30 33

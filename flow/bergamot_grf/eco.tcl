@@ -395,6 +395,7 @@ proc level_repair_steps {} {
   set pins [concat [port_register_pins] [scan_head_pins]]
   utl::info FLW 926 "scan-chain heads: [llength [scan_head_pins]], [pull_port_registers $pins 35 30] port registers moved"
   utl::info FLW 927 "[hurry_late_port_leaves $pins 45] leaf buffers of late port registers sized up"
+  refresh_split_parasitics
   utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers"
   utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted"
   utl::info FLW 925 "[add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L] repeaters on nets led round a partition"
