@@ -138,6 +138,14 @@ package grf_ref_model_pkg;
     return 1'b0;
   endfunction
 
+  // both sources in one bank with different indices, so src1 is read a cycle after src0
+  function automatic bit makes_late_read(request_t request);
+    bit [BANKS-1:0] first;
+    int late;
+    read_banks(request, first, late);
+    return late >= 0;
+  endfunction
+
   // tags are {eu, local index}, so local codes at or above EU_TAGS exist when EU_TAGS is no power of two
   function automatic int tag_of(int eu, int local_index);
     return (eu << LOCAL_TAG_BITS) | local_index;
@@ -302,6 +310,7 @@ package grf_ref_model_pkg;
     int stall_tag;
     int stall_empty;
     int stall_bank;
+    int late_wait_holds;
 
     function new();
       foreach (pending[i]) begin
@@ -335,6 +344,7 @@ package grf_ref_model_pkg;
       stall_tag = 0;
       stall_empty = 0;
       stall_bank = 0;
+      late_wait_holds = 0;
     endfunction
 
     // ready bit of one queue, as registered for this cycle
@@ -410,7 +420,8 @@ package grf_ref_model_pkg;
     endfunction
 
     // check stage: the reserved candidate goes when conditions 1, 4 and 5 hold, and otherwise the oldest
-    // candidate that meets all six
+    // candidate that meets all six. while the oldest queue head that meets conditions 1 to 3 fails 4 or 5,
+    // no younger late read or load goes.
     function bit check(int cycle, output request_t granted);
       bit [BANKS-1:0] first;
       bit [BANKS-1:0] kept;
@@ -421,6 +432,9 @@ package grf_ref_model_pkg;
       int reserved;
       int chosen;
       bit bank_only;
+      int waiting_head;
+      bit late_wait;
+      bit [THREADS-1:0] late_wait_held;
 
       foreach (write_arrivals[i]) begin
         write_buffer.push_back(write_arrivals[i]);
@@ -488,13 +502,35 @@ package grf_ref_model_pkg;
       if (drain_now) begin
         return 1'b0;
       end
+
+      // late wait, where the arrival register is never the waiting head
+      waiting_head = -1;
+      foreach (order[k]) begin
+        if (waiting_head < 0 && waiting[order[k]][0].accept_cycle < cycle - 1
+            && registers_clear(waiting[order[k]][0], cycle) && tag_ready(waiting[order[k]][0])) begin
+          waiting_head = k;
+        end
+      end
+      late_wait = waiting_head >= 0 && late_read_conflict(waiting[order[waiting_head]][0], late_bank);
+      late_wait_held = '0;
+      foreach (order[k]) begin
+        late_wait_held[k] = late_wait && k > waiting_head
+                         && (makes_late_read(waiting[order[k]][0]) || is_load(waiting[order[k]][0]));
+      end
+      foreach (order[k]) begin
+        if (late_wait_held[k] && eligible(waiting[order[k]][0], cycle)) begin
+          late_wait_holds++;
+          break;
+        end
+      end
+
       chosen = -1;
       bank_only = 1'b0;
-      if (reserved >= 0 && eligible(waiting[order[reserved]][0], cycle)) begin
+      if (reserved >= 0 && !late_wait_held[reserved] && eligible(waiting[order[reserved]][0], cycle)) begin
         chosen = reserved;
       end else begin
         foreach (order[k]) begin
-          if (chosen < 0 && k != reserved && eligible(waiting[order[k]][0], cycle)) begin
+          if (chosen < 0 && k != reserved && !late_wait_held[k] && eligible(waiting[order[k]][0], cycle)) begin
             read_banks(waiting[order[k]][0], first, late);
             if ((first & written) == '0) begin
               chosen = k;
@@ -1217,9 +1253,51 @@ package grf_ref_model_pkg;
       return 0;
     endfunction
 
+    // conditions 1 to 3 of a queue head, for the late wait: 0 met, 1 surely failed, 2 undecided. the
+    // arrival register never holds others back.
+    function int head_ready_state(request_t candidate, int cycle, bit drain_certain, bit drain_possible);
+      int registers;
+      int tag;
+      if (candidate.accept_cycle >= cycle - 1 || drain_certain) begin
+        return 1;
+      end
+      registers = registers_condition(candidate, cycle);
+      tag = tag_condition(candidate, cycle);
+      if (registers == 1 || tag == 1) begin
+        return 1;
+      end
+      return (registers == 2 || tag == 2 || drain_possible) ? 2 : 0;
+    endfunction
+
+    // late wait of candidate k: held when the oldest head that meets conditions 1 to 3 is older and fails 4
+    // or 5, and k makes a late read or is a load. 0 free, 1 surely held, 2 undecided.
+    function int late_wait_state(int candidates[$], int ready[$], int k, int late, output int head);
+      int state;
+      head = -1;
+      if (!makes_late_read(requests[candidates[k]]) && !is_load(requests[candidates[k]])) begin
+        return 0;
+      end
+      state = 0;
+      for (int i = k - 1; i >= 0; i--) begin
+        int conflict;
+        conflict = int'(late_read_conflict(requests[candidates[i]], late));
+        case (ready[i])
+          0: begin
+            state = conflict;
+            head = (conflict == 1) ? i : -1;
+          end
+          2: if (state != conflict) begin
+            state = 2;
+          end
+          default: ;
+        endcase
+      end
+      return state;
+    endfunction
+
     // 0 when the check stage rules surely let a candidate go, 1 when they surely hold it, 2 undecided
     function int judge(request_t candidate, int cycle, bit drain_certain, bit drain_possible, bit reserved_one,
-                       output string reason);
+                       int late_wait, int waiting_serial, output string reason);
       bit blocked;
       bit uncertain;
       int write_state;
@@ -1251,6 +1329,13 @@ package grf_ref_model_pkg;
           uncertain = 1'b1;
         end
       end
+      if (late_wait == 1) begin
+        blocked = 1'b1;
+        reason = $sformatf("an older request (%0d) waits on the late read in bank %0d", waiting_serial,
+                           late_bank_at[slot(cycle)]);
+      end else if (late_wait == 2) begin
+        uncertain = 1'b1;
+      end
       write_state = write_condition(candidate, cycle, reserved_one, written_bank);
       if (write_state == 1) begin
         blocked = 1'b1;
@@ -1277,6 +1362,7 @@ package grf_ref_model_pkg;
       int occupancy[THREADS];
       int candidates[$];
       int state[$];
+      int ready[$];
       string reasons[$];
       int granted;
       int first_free;
@@ -1417,14 +1503,22 @@ package grf_ref_model_pkg;
         end
         break;
       end
+      ready.delete();
+      foreach (candidates[k]) begin
+        ready.push_back(head_ready_state(requests[candidates[k]], cycle, drain_certain, drain_possible));
+      end
       foreach (candidates[k]) begin
         bit [BANKS-1:0] first;
         int late;
+        int late_wait;
+        int head;
         string reason;
         read_banks(requests[candidates[k]], first, late);
         candidate_banks[slot(cycle)] |= first;
+        late_wait = late_wait_state(candidates, ready, k, late_bank_at[slot(cycle)], head);
         state.push_back(judge(requests[candidates[k]], cycle, drain_certain, drain_possible,
-                              reserved_known && k == reserved, reason));
+                              reserved_known && k == reserved, late_wait,
+                              head >= 0 ? requests[candidates[head]].serial : -1, reason));
         reasons.push_back(reason);
       end
       if (reserved_known && reserved >= 0 && written_cycle[slot(cycle + 1)] == cycle + 1) begin

@@ -17,6 +17,7 @@ module grf_throughput;
     longint stall_bank;
     longint past_older;
     longint past_reserved;
+    longint late_wait_holds;
 
     warmup = 500;
     cycles = 20000;
@@ -41,6 +42,7 @@ module grf_throughput;
     stall_bank = 0;
     past_older = 0;
     past_reserved = 0;
+    late_wait_holds = 0;
     for (int eu = 0; eu < grf_ref_model_pkg::EUS; eu++) begin
       grants += cluster.grants[eu];
       drains += cluster.partition[eu].drains;
@@ -52,12 +54,15 @@ module grf_throughput;
       stall_bank += cluster.partition[eu].stall_bank;
       past_older += cluster.partition[eu].grants_past_older;
       past_reserved += cluster.partition[eu].grants_past_reserved;
+      late_wait_holds += cluster.partition[eu].late_wait_holds;
     end
     $display("model: %0d cycles after %0d of warm-up, seed %0d", cycles, warmup, seed);
     $display("model: %0d grants, %0d granted at once, %0d past an older candidate, %0d past the reserved one, %0d drain cycles, %0d return writes ahead of the write buffer",
              grants, cluster.latency_count, past_older, past_reserved, drains, priority_writes);
     $display("model: stall cycles %0d pending, %0d late read, %0d send tag, %0d bank kept for a write, %0d queues empty",
              stall_pending, stall_late_read, stall_tag, stall_bank, stall_empty);
+    $display("model: %0d cycles in which a head waiting on the late read held back a younger late read or load that met conditions 1 to 5",
+             late_wait_holds);
     $display("FIGURE reads_per_eu_cycle %.3f", cluster.reads_per_eu_cycle());
     $finish;
   end
