@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",
-      "+test=drain"
+      "+test=drain",
+      "+test=late_wait"
     ]
   },
   "spec": "doc/plan.rst",
