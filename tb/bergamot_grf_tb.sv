@@ -2738,7 +2738,8 @@ module bergamot_grf_tb;
   // thread 0's request finds its registers free while younger late reads of threads 1 and 2 keep
   // meeting it, by bank (part 0) or by channel (part 1). in part 2 it is a load that needs the last
   // free tag, and younger loads of threads 2 and 3 want it too. it must be granted at most one cycle
-  // after the first cycle in which it is the oldest request, and no younger load before the returns.
+  // after it becomes the oldest request, nothing younger may pass it from then on, and in part 2 no
+  // younger load may go before the returns.
   task automatic late_wait_part(int part);
     localparam int STREAM = 150;
     localparam int RETURN_HOLD = 40;
@@ -2888,6 +2889,15 @@ module bergamot_grf_tb;
       if (granted > oldest_from + 1) begin
         grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d: request %0d granted in %0d, oldest from %0d",
                                                   eu, part, waiting_serial[eu], granted, oldest_from));
+      end
+
+      // every younger request is a late read or a load, so none may pass it once it is the oldest
+      for (int serial = waiting_serial[eu] + 1; serial < first_serial[eu] + count[eu]; serial++) begin
+        if (agent[eu].grant_cycles[serial] >= oldest_from && agent[eu].grant_cycles[serial] < granted) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d: younger request %0d granted in %0d, ahead of request %0d",
+                                                    eu, part, serial, agent[eu].grant_cycles[serial],
+                                                    waiting_serial[eu]));
+        end
       end
 
       // the waiting load took the last tag, so no younger load went before a return
