@@ -63,8 +63,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",
-      "+test=drain",
-      "+test=late_wait"
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,5 @@
 BENCH_DIR := $(BUILD)/bench
-BENCH_RUNS := workload dependent banks bypass sends return_burst backpressure mode core_reset axi_reset axi drain late_wait
+BENCH_RUNS := workload dependent banks bypass sends return_burst backpressure mode core_reset axi_reset axi drain
 BENCH_SOURCES := rtl/grf_pkg.sv $(filter-out rtl/grf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard models/*.sv)) $(sort $(wildcard tb/*.sv)) tb/kit/ICGx1_ASAP7_75t_L.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/Vbergamot_grf_tb

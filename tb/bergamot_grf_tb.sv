@@ -1383,6 +1383,208 @@ module bergamot_grf_tb;
     wait_quiet(500);
   endtask
 
+  function automatic request_t pair_read(int thread, int source0, int source1);
+    request_t request;
+    request = '{default: 0};
+    request.grant_cycle = -1;
+    request.thread = 2'(thread);
+    request.src0 = 8'(source0);
+    request.src1 = 8'(source1);
+    request.src0_en = 1'b1;
+    request.src1_en = 1'b1;
+    return request;
+  endfunction
+
+  function automatic request_t load_of(request_t request, int destination);
+    request.dst = 8'(destination);
+    request.dst_en = 1'b1;
+    request.send = 1'b1;
+    return request;
+  endfunction
+
+  // thread 0's request finds its registers free while younger late reads of threads 1 and 2 keep
+  // meeting it, by bank (part 0) or by channel (part 1). in part 2 it is a load that needs the last
+  // free tag, and younger loads of threads 2 and 3 want it too. it must be granted at most one cycle
+  // after it becomes the oldest request, nothing younger may pass it from then on, and in part 2 no
+  // younger load may go before the returns.
+  task automatic late_wait_part(int part);
+    localparam int STREAM = 150;
+    localparam int RETURN_HOLD = 40;
+    int first_serial [EUS];
+    int waiting_serial [EUS];
+    int count [EUS];
+    int release_cycle;
+    int start;
+    bit waiting_accepted;
+
+    for (int eu = 0; eu < EUS; eu++) begin
+      request_t first_reader;
+      request_t second_reader;
+      agent[eu].keep_grants = 1'b1;
+      agent[eu].grant_cycles.delete();
+      agent[eu].accept_cycles.delete();
+      agent[eu].return_delay_min = 1;
+      agent[eu].return_delay_max = 4;
+      first_reader = pair_read(1, 16, 24);
+      second_reader = pair_read(2, 20, 28);
+      first_serial[eu] = agent[eu].serial;
+      case (part)
+        0: begin
+          agent[eu].plan.push_back(first_reader);
+          agent[eu].plan.push_back(first_reader);
+          agent[eu].plan.push_back(second_reader);
+          agent[eu].plan.push_back(pair_read(0, 8, 12));
+          for (int position = 0; position < STREAM; position++) begin
+            agent[eu].plan.push_back(first_reader);
+            agent[eu].plan.push_back(second_reader);
+          end
+        end
+        1: begin
+          agent[eu].plan.push_back(second_reader);
+          agent[eu].plan.push_back(second_reader);
+          agent[eu].plan.push_back(first_reader);
+          agent[eu].plan.push_back(pair_read(0, 9, 10));
+          for (int position = 0; position < STREAM; position++) begin
+            agent[eu].plan.push_back(second_reader);
+            agent[eu].plan.push_back(first_reader);
+          end
+        end
+        default: begin
+          agent[eu].plan.push_back(first_reader);
+          agent[eu].plan.push_back(first_reader);
+          agent[eu].plan.push_back(load_of(pair_read(0, 8, 12), 40));
+          for (int position = 0; position < 6; position++) begin
+            request_t single;
+            single = pair_read(3, 1, 0);
+            single.src1_en = 1'b0;
+            agent[eu].plan.push_back(load_of(second_reader, 48 + position));
+            agent[eu].plan.push_back(load_of(single, 100 + position));
+            agent[eu].plan.push_back(first_reader);
+          end
+        end
+      endcase
+      waiting_serial[eu] = first_serial[eu] + (part == 2 ? 2 : 3);
+      count[eu] = agent[eu].plan.size();
+    end
+
+    // every tag but one is taken by loads whose returns are held
+    if (part == 2) begin
+      request_t prefix [EUS][$];
+      fabric.hold = 1'b1;
+      for (int eu = 0; eu < EUS; eu++) begin
+        prefix[eu] = agent[eu].plan;
+        agent[eu].plan.delete();
+        for (int position = 0; position < grf_ref_model_pkg::EU_TAGS - 1; position++) begin
+          request_t single;
+          single = pair_read(3, position, 0);
+          single.src1_en = 1'b0;
+          agent[eu].plan.push_back(load_of(single, 64 + position));
+        end
+        agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+      end
+      start = cycle;
+      while (agent[0].awaiting.size() + agent[1].awaiting.size() + agent[2].awaiting.size()
+             + agent[3].awaiting.size() + agent[0].plan.size() + agent[1].plan.size() + agent[2].plan.size()
+             + agent[3].plan.size() > 0 && cycle - start < 400) begin
+        @(inputs_driven);
+      end
+      wait_cycles(8);
+      for (int eu = 0; eu < EUS; eu++) begin
+        if (agent[eu].tags_outstanding.size() != grf_ref_model_pkg::EU_TAGS - 1) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: %0d tags out before late_wait part 2, expected %0d",
+                                                    eu, agent[eu].tags_outstanding.size(),
+                                                    grf_ref_model_pkg::EU_TAGS - 1));
+        end
+        first_serial[eu] = agent[eu].serial;
+        waiting_serial[eu] = first_serial[eu] + 2;
+        agent[eu].plan = prefix[eu];
+      end
+    end
+
+    for (int eu = 0; eu < EUS; eu++) begin
+      agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+    end
+
+    // returns let go a while after every EU has taken its waiting request
+    release_cycle = NEVER;
+    start = cycle;
+    while (!all_quiet() || !fabric.idle()) begin
+      waiting_accepted = 1'b1;
+      for (int eu = 0; eu < EUS; eu++) begin
+        waiting_accepted &= agent[eu].accept_cycles.exists(waiting_serial[eu]);
+      end
+      if (fabric.hold && waiting_accepted && release_cycle == NEVER) begin
+        release_cycle = cycle + RETURN_HOLD;
+      end
+      if (cycle >= release_cycle) begin
+        fabric.hold = 1'b0;
+      end
+      @(inputs_driven);
+      if (cycle - start > 2000) begin
+        grf_ref_model_pkg::report_error($sformatf("cycle %0d: late_wait part %0d not done in 2000 cycles", cycle,
+                                                  part));
+        finish_run();
+      end
+    end
+    fabric.hold = 1'b0;
+
+    for (int eu = 0; eu < EUS; eu++) begin
+      int accepted;
+      int granted;
+      int oldest_from;
+      bit complete;
+      complete = 1'b1;
+      for (int serial = first_serial[eu]; serial < first_serial[eu] + count[eu]; serial++) begin
+        complete &= agent[eu].accept_cycles.exists(serial) && agent[eu].grant_cycles.exists(serial);
+      end
+      if (!complete) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d incomplete", eu, part));
+        continue;
+      end
+
+      // the first cycle in which the waiting request is the oldest candidate
+      accepted = agent[eu].accept_cycles[waiting_serial[eu]];
+      granted = agent[eu].grant_cycles[waiting_serial[eu]];
+      oldest_from = accepted + 1;
+      for (int serial = first_serial[eu]; serial < waiting_serial[eu]; serial++) begin
+        if (agent[eu].grant_cycles[serial] + 1 > oldest_from) begin
+          oldest_from = agent[eu].grant_cycles[serial] + 1;
+        end
+      end
+      $display("late_wait part %0d eu%0d: request %0d accepted in %0d, oldest from %0d, granted in %0d",
+               part, eu, waiting_serial[eu], accepted, oldest_from, granted);
+      if (granted > oldest_from + 1) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d: request %0d granted in %0d, oldest from %0d",
+                                                  eu, part, waiting_serial[eu], granted, oldest_from));
+      end
+
+      // every younger request is a late read or a load, so none may pass it once it is the oldest
+      for (int serial = waiting_serial[eu] + 1; serial < first_serial[eu] + count[eu]; serial++) begin
+        if (agent[eu].grant_cycles[serial] >= oldest_from && agent[eu].grant_cycles[serial] < granted) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d: younger request %0d granted in %0d, ahead of request %0d",
+                                                    eu, part, serial, agent[eu].grant_cycles[serial],
+                                                    waiting_serial[eu]));
+        end
+      end
+
+      // the waiting load took the last tag, so no younger load went before a return
+      if (part == 2) begin
+        for (int position = 0; waiting_serial[eu] + 1 + position < first_serial[eu] + count[eu]; position++) begin
+          int serial;
+          serial = waiting_serial[eu] + 1 + position;
+          if (position % 3 != 2 && agent[eu].grant_cycles[serial] < release_cycle) begin
+            grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part 2: load %0d granted in %0d, before the returns were let go in %0d",
+                                                      eu, serial, agent[eu].grant_cycles[serial], release_cycle));
+          end
+        end
+      end
+      agent[eu].keep_grants = 1'b0;
+      agent[eu].grant_cycles.delete();
+      agent[eu].accept_cycles.delete();
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_banks();
     generator_t settings;
     settings = grf_tb_pkg::default_generator();
@@ -1406,6 +1608,9 @@ module bergamot_grf_tb;
       write_read_bank(round);
     end
     stop_traffic();
+    for (int part = 0; part < 3; part++) begin
+      late_wait_part(part);
+    end
     check_idle();
   endtask
 
@@ -2716,215 +2921,6 @@ module bergamot_grf_tb;
     check_idle();
   endtask
 
-  function automatic request_t pair_read(int thread, int source0, int source1);
-    request_t request;
-    request = '{default: 0};
-    request.grant_cycle = -1;
-    request.thread = 2'(thread);
-    request.src0 = 8'(source0);
-    request.src1 = 8'(source1);
-    request.src0_en = 1'b1;
-    request.src1_en = 1'b1;
-    return request;
-  endfunction
-
-  function automatic request_t load_of(request_t request, int destination);
-    request.dst = 8'(destination);
-    request.dst_en = 1'b1;
-    request.send = 1'b1;
-    return request;
-  endfunction
-
-  // thread 0's request finds its registers free while younger late reads of threads 1 and 2 keep
-  // meeting it, by bank (part 0) or by channel (part 1). in part 2 it is a load that needs the last
-  // free tag, and younger loads of threads 2 and 3 want it too. it must be granted at most one cycle
-  // after it becomes the oldest request, nothing younger may pass it from then on, and in part 2 no
-  // younger load may go before the returns.
-  task automatic late_wait_part(int part);
-    localparam int STREAM = 150;
-    localparam int RETURN_HOLD = 40;
-    int first_serial [EUS];
-    int waiting_serial [EUS];
-    int count [EUS];
-    int release_cycle;
-    int start;
-    bit waiting_accepted;
-
-    for (int eu = 0; eu < EUS; eu++) begin
-      request_t first_reader;
-      request_t second_reader;
-      agent[eu].keep_grants = 1'b1;
-      agent[eu].grant_cycles.delete();
-      agent[eu].accept_cycles.delete();
-      agent[eu].return_delay_min = 1;
-      agent[eu].return_delay_max = 4;
-      first_reader = pair_read(1, 16, 24);
-      second_reader = pair_read(2, 20, 28);
-      first_serial[eu] = agent[eu].serial;
-      case (part)
-        0: begin
-          agent[eu].plan.push_back(first_reader);
-          agent[eu].plan.push_back(first_reader);
-          agent[eu].plan.push_back(second_reader);
-          agent[eu].plan.push_back(pair_read(0, 8, 12));
-          for (int position = 0; position < STREAM; position++) begin
-            agent[eu].plan.push_back(first_reader);
-            agent[eu].plan.push_back(second_reader);
-          end
-        end
-        1: begin
-          agent[eu].plan.push_back(second_reader);
-          agent[eu].plan.push_back(second_reader);
-          agent[eu].plan.push_back(first_reader);
-          agent[eu].plan.push_back(pair_read(0, 9, 10));
-          for (int position = 0; position < STREAM; position++) begin
-            agent[eu].plan.push_back(second_reader);
-            agent[eu].plan.push_back(first_reader);
-          end
-        end
-        default: begin
-          agent[eu].plan.push_back(first_reader);
-          agent[eu].plan.push_back(first_reader);
-          agent[eu].plan.push_back(load_of(pair_read(0, 8, 12), 40));
-          for (int position = 0; position < 6; position++) begin
-            request_t single;
-            single = pair_read(3, 1, 0);
-            single.src1_en = 1'b0;
-            agent[eu].plan.push_back(load_of(second_reader, 48 + position));
-            agent[eu].plan.push_back(load_of(single, 100 + position));
-            agent[eu].plan.push_back(first_reader);
-          end
-        end
-      endcase
-      waiting_serial[eu] = first_serial[eu] + (part == 2 ? 2 : 3);
-      count[eu] = agent[eu].plan.size();
-    end
-
-    // every tag but one is taken by loads whose returns are held
-    if (part == 2) begin
-      request_t prefix [EUS][$];
-      fabric.hold = 1'b1;
-      for (int eu = 0; eu < EUS; eu++) begin
-        prefix[eu] = agent[eu].plan;
-        agent[eu].plan.delete();
-        for (int position = 0; position < grf_ref_model_pkg::EU_TAGS - 1; position++) begin
-          request_t single;
-          single = pair_read(3, position, 0);
-          single.src1_en = 1'b0;
-          agent[eu].plan.push_back(load_of(single, 64 + position));
-        end
-        agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
-      end
-      start = cycle;
-      while (agent[0].awaiting.size() + agent[1].awaiting.size() + agent[2].awaiting.size()
-             + agent[3].awaiting.size() + agent[0].plan.size() + agent[1].plan.size() + agent[2].plan.size()
-             + agent[3].plan.size() > 0 && cycle - start < 400) begin
-        @(inputs_driven);
-      end
-      wait_cycles(8);
-      for (int eu = 0; eu < EUS; eu++) begin
-        if (agent[eu].tags_outstanding.size() != grf_ref_model_pkg::EU_TAGS - 1) begin
-          grf_ref_model_pkg::report_error($sformatf("eu%0d: %0d tags out before late_wait part 2, expected %0d",
-                                                    eu, agent[eu].tags_outstanding.size(),
-                                                    grf_ref_model_pkg::EU_TAGS - 1));
-        end
-        first_serial[eu] = agent[eu].serial;
-        waiting_serial[eu] = first_serial[eu] + 2;
-        agent[eu].plan = prefix[eu];
-      end
-    end
-
-    for (int eu = 0; eu < EUS; eu++) begin
-      agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
-    end
-
-    // returns let go a while after every EU has taken its waiting request
-    release_cycle = NEVER;
-    start = cycle;
-    while (!all_quiet() || !fabric.idle()) begin
-      waiting_accepted = 1'b1;
-      for (int eu = 0; eu < EUS; eu++) begin
-        waiting_accepted &= agent[eu].accept_cycles.exists(waiting_serial[eu]);
-      end
-      if (fabric.hold && waiting_accepted && release_cycle == NEVER) begin
-        release_cycle = cycle + RETURN_HOLD;
-      end
-      if (cycle >= release_cycle) begin
-        fabric.hold = 1'b0;
-      end
-      @(inputs_driven);
-      if (cycle - start > 2000) begin
-        grf_ref_model_pkg::report_error($sformatf("cycle %0d: late_wait part %0d not done in 2000 cycles", cycle,
-                                                  part));
-        finish_run();
-      end
-    end
-    fabric.hold = 1'b0;
-
-    for (int eu = 0; eu < EUS; eu++) begin
-      int accepted;
-      int granted;
-      int oldest_from;
-      bit complete;
-      complete = 1'b1;
-      for (int serial = first_serial[eu]; serial < first_serial[eu] + count[eu]; serial++) begin
-        complete &= agent[eu].accept_cycles.exists(serial) && agent[eu].grant_cycles.exists(serial);
-      end
-      if (!complete) begin
-        grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d incomplete", eu, part));
-        continue;
-      end
-
-      // the first cycle in which the waiting request is the oldest candidate
-      accepted = agent[eu].accept_cycles[waiting_serial[eu]];
-      granted = agent[eu].grant_cycles[waiting_serial[eu]];
-      oldest_from = accepted + 1;
-      for (int serial = first_serial[eu]; serial < waiting_serial[eu]; serial++) begin
-        if (agent[eu].grant_cycles[serial] + 1 > oldest_from) begin
-          oldest_from = agent[eu].grant_cycles[serial] + 1;
-        end
-      end
-      $display("late_wait part %0d eu%0d: request %0d accepted in %0d, oldest from %0d, granted in %0d",
-               part, eu, waiting_serial[eu], accepted, oldest_from, granted);
-      if (granted > oldest_from + 1) begin
-        grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d: request %0d granted in %0d, oldest from %0d",
-                                                  eu, part, waiting_serial[eu], granted, oldest_from));
-      end
-
-      // every younger request is a late read or a load, so none may pass it once it is the oldest
-      for (int serial = waiting_serial[eu] + 1; serial < first_serial[eu] + count[eu]; serial++) begin
-        if (agent[eu].grant_cycles[serial] >= oldest_from && agent[eu].grant_cycles[serial] < granted) begin
-          grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part %0d: younger request %0d granted in %0d, ahead of request %0d",
-                                                    eu, part, serial, agent[eu].grant_cycles[serial],
-                                                    waiting_serial[eu]));
-        end
-      end
-
-      // the waiting load took the last tag, so no younger load went before a return
-      if (part == 2) begin
-        for (int position = 0; waiting_serial[eu] + 1 + position < first_serial[eu] + count[eu]; position++) begin
-          int serial;
-          serial = waiting_serial[eu] + 1 + position;
-          if (position % 3 != 2 && agent[eu].grant_cycles[serial] < release_cycle) begin
-            grf_ref_model_pkg::report_error($sformatf("eu%0d: late_wait part 2: load %0d granted in %0d, before the returns were let go in %0d",
-                                                      eu, serial, agent[eu].grant_cycles[serial], release_cycle));
-          end
-        end
-      end
-      agent[eu].keep_grants = 1'b0;
-      agent[eu].grant_cycles.delete();
-      agent[eu].accept_cycles.delete();
-    end
-    stop_traffic();
-  endtask
-
-  task automatic run_late_wait();
-    for (int part = 0; part < 3; part++) begin
-      late_wait_part(part);
-    end
-    check_idle();
-  endtask
-
   initial begin
     int seed;
     cycle = 0;
@@ -2972,7 +2968,6 @@ module bergamot_grf_tb;
       "axi_reset": run_axi_reset();
       "axi": run_axi();
       "drain": run_drain();
-      "late_wait": run_late_wait();
       default: grf_ref_model_pkg::report_error($sformatf("no run named %s", test_name));
     endcase
     final_sweep();
