@@ -2840,6 +2840,77 @@ module bergamot_grf_tb;
     stop_traffic();
   endtask
 
+  // one EU alone, so that its returns come one a cycle and fill every entry of its return buffer, while
+  // every request reads the bank and three write-buffer entries of the bank wait too. each drain cycle
+  // then writes the oldest return, and the entries must wait until the returns are gone.
+  task automatic full_buffers_clash(int eu, int bank);
+    int start;
+    fabric.hold = 1'b1;
+    for (int position = 0; position < grf_ref_model_pkg::RETURN_CREDITS; position++) begin
+      request_t load;
+      load = '{default: 0};
+      load.grant_cycle = -1;
+      load.thread = 2'(position % 4);
+      load.dst = 8'(8 * (4 + position / 4) + bank);
+      load.dst_en = 1'b1;
+      load.send = 1'b1;
+      agent[eu].plan.push_back(load);
+    end
+    for (int position = 0; position < 120; position++) begin
+      request_t read;
+      read = '{default: 0};
+      read.grant_cycle = -1;
+      read.thread = 2'(position % 4);
+      read.src0 = 8'(8 * ((position / 4) % 4) + bank);
+      read.src0_en = 1'b1;
+      agent[eu].plan.push_back(read);
+    end
+    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+    start = cycle;
+    while (agent[eu].tags_outstanding.size() < grf_ref_model_pkg::RETURN_CREDITS) begin
+      @(inputs_driven);
+      if (cycle - start > 200) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the full buffers not granted", eu));
+        finish_run();
+      end
+    end
+
+    // three entries go in as the returns are let go, so that no drain comes before the returns are in
+    wait_cycles(6);
+    fabric.hold = 1'b0;
+    for (int number = 0; number < 3; number++) begin
+      agent[eu].writebacks.push_back('{cycle, 2'(number), 8'(64 + bank),
+                                       grf_ref_model_pkg::physical_index(agent[eu].mode_large, 2'(number),
+                                                                          8'(64 + bank)),
+                                       grf_ref_model_pkg::random_data(), 1'b1});
+    end
+    while (agent[eu].plan.size() > 0) begin
+      @(inputs_driven);
+    end
+    stop_traffic();
+
+    // read back what the writebacks and returns left
+    for (int number = 4; number < 9; number++) begin
+      for (int thread = 0; thread < 4; thread++) begin
+        request_t read;
+        if (number >= 6 && number < 8) begin
+          continue;
+        end
+        read = '{default: 0};
+        read.grant_cycle = -1;
+        read.thread = 2'(thread);
+        read.src0 = 8'(8 * number + bank);
+        read.src0_en = 1'b1;
+        agent[eu].plan.push_back(read);
+      end
+    end
+    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+    while (agent[eu].plan.size() > 0) begin
+      @(inputs_driven);
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_drain();
     int largest;
     stall_limit = 150;
@@ -2918,6 +2989,12 @@ module bergamot_grf_tb;
       fabric.hold = 1'b0;
     end
     stop_traffic();
+    check_idle();
+
+    for (int eu = 0; eu < EUS; eu++) begin
+      full_buffers_clash(eu, 1 + 5 * (eu % 2));
+      full_buffers_clash(eu, (4 + 3 * eu) % 8);
+    end
     check_idle();
   endtask
 
