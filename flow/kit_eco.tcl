@@ -242,8 +242,8 @@ foreach inst [$block getInsts] {
   dict set swapped_masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing_on_routes -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing_on_routes -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set added 0
 set resized 0

@@ -126,14 +126,8 @@ if {[info exists ::repair_slew_margin]} {
   set slew_margin $::repair_slew_margin
 }
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
-# Rebuffering can stop on a net whose global route reaches fewer pins than
-# the net has (RSZ-0074, second round of p27), so setup repair then runs
-# again without buffering.
-if {[catch {repair_timing -setup -setup_margin 30 -repair_tns 20 -max_iterations 100 -verbose} message]} {
-  utl::warn FLW 975 "setup repair stopped ($message), run again without buffering"
-  repair_timing -setup -setup_margin 30 -repair_tns 20 -max_iterations 100 -skip_buffering -verbose
-}
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing_on_routes -setup -setup_margin 30 -repair_tns 20 -max_iterations 100 -verbose
+repair_timing_on_routes -hold -hold_margin 10 -verbose
 
 legalize_changed $block $masters
 
