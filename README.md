@@ -105,7 +105,7 @@ Open, by class:
 
 ## RTL freeze
 
-The RTL is re-frozen at `43d001d`. The changes since the first freeze
+The RTL is frozen at `3b5e8d0`. The changes since the first freeze
 (`4eb0a29`), each with its reason:
 
 - `66fa2f5`: the MODE registers take no request from the AXI slave before its
@@ -126,6 +126,13 @@ The RTL is re-frozen at `43d001d`. The changes since the first freeze
   starting at the heads' scoreboard lookups (design review row 36). The bench
   results are unchanged, and placed timing moved from +3.9 to +27.9 ps with
   48,490 instances against 58,813.
+- `3b5e8d0`: a request whose registers were free could wait without bound
+  while younger requests of other threads kept making late reads in its
+  banks, each late read failing it again in the next cycle (the `banks`
+  run's late-wait parts fail on the RTL before it). When the oldest ready
+  queue head fails conditions 4 or 5 of the check stage, no younger late
+  read or load is granted in that cycle. Synthesis went from 38,097 to
+  39,033 cells.
 
 The partition outline is a 233 x 172 um die with a core inset by 2.16 um
 (228.7 x 167.7 um), measured at 52.0% placed utilization (run p11) and
