@@ -636,35 +636,26 @@ proc route_eco {drc_report routed_db attempts} {
 }
 
 # timing repair on incremental routes
-# Repair builds its trees from the incremental global routes, and a net whose
-# route reaches fewer pins than the net has stops repair_timing (RSZ-0074,
-# second round of p27's partition stage). Such a net is kept as it is and the
-# repair runs again, up to 20 times, and the nets are free again afterwards.
+# With the routed parasitics read, repair builds its trees from the
+# incremental global routes, and in the partition's second round of p27 a net
+# whose route reached fewer pins than the net has stopped repair_timing
+# (RSZ-0074), on one net after another. On that stop the repair runs again on
+# placement estimates, whose trees are Steiner trees, and the next round judges
+# the result on its new routes.
 proc repair_timing_on_routes {args} {
-  set block [ord::get_db_block]
-  set kept {}
   set ::repair_arguments $args
-  for {set attempt 1} {$attempt <= 20} {incr attempt} {
-    with_output_to_variable output {
-      set ::repair_failed [catch {repair_timing {*}$::repair_arguments} ::repair_message]
-    }
-    puts -nonewline $output
-    if {!$::repair_failed} {
-      break
-    }
-    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> name] || [set net [$block findNet $name]] eq "NULL"
-        || $net in $kept} {
-      error $::repair_message
-    }
-    utl::warn FLW 975 "repair_timing $args stopped on net $name (RSZ-0074), which is kept as it is for the next attempt"
-    $net setDoNotTouch 1
-    lappend kept $net
+  with_output_to_variable output {
+    set ::repair_failed [catch {repair_timing {*}$::repair_arguments} ::repair_message]
   }
-  foreach net $kept {
-    $net setDoNotTouch 0
+  puts -nonewline $output
+  if {!$::repair_failed} {
+    return 0
   }
-  if {$::repair_failed} {
-    utl::error FLW 976 "repair_timing $args stopped on RSZ-0074 after [llength $kept] nets were kept"
+  if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> name]} {
+    error $::repair_message
   }
-  return [llength $kept]
+  utl::warn FLW 975 "repair_timing $args stopped on net $name (RSZ-0074), run again on placement estimates"
+  estimate_parasitics -placement
+  repair_timing {*}$args
+  return 1
 }
