@@ -274,8 +274,8 @@ column gives the state of the cover at the commit that last changed this table.
        stalled thread no longer holds the others (reviewed again in rows 30
        to 35).
      - ``workload`` run, ``FIGURE reads_per_eu_cycle`` against 1.6
-     - passing: 1.898 at sign-off at both levels, 1.900 in ``make bench``
-       (``eb3cd5a``)
+     - passing: 1.892 at sign-off at both levels, 1.890 in ``make bench``
+       (``7c46b6f``)
    * - 23
      - 50 ps of hold at each of the 2,112 macro inputs takes one to five delay
        cells an input, 2,100 to 10,600 cells and 120 to 620 um2 per partition,
@@ -329,7 +329,7 @@ column gives the state of the cover at the commit that last changed this table.
        thread leave in acceptance order, so the EU can match them to its
        per-thread instruction order.
      - ``workload`` run, ``FIGURE reads_per_eu_cycle`` against 1.6
-     - passing: 1.898 reads per EU per cycle (``eb3cd5a``)
+     - passing: 1.892 reads per EU per cycle (``7c46b6f``)
    * - 27
      - MODE[0] is 0 and EU0 has a send outstanding. A write of MODE[0]=1
        raises the hold, ``s_axi_aresetn`` alone is pulsed, and a write of
@@ -422,7 +422,7 @@ column gives the state of the cover at the commit that last changed this table.
      - The sustained workload's pipe returns writebacks in the order of
        their operands.
      - Workload definition, ``make throughput-model``, ``workload`` run
-     - passing: model 1.905 and 1.907 (seeds 1 and 2), bench 1.900
+     - passing: model 1.896 and 1.903 (seeds 1 and 2), bench 1.890 (``3caec8b``)
    * - 34
      - T0 holds A and, behind it, B (accepted at edge 5); T1's C is accepted
        at edge 6. After A's grant an age order over heads alone ranks B as
@@ -479,3 +479,24 @@ column gives the state of the cover at the commit that last changed this table.
        endpoints under its 50 ps margin against 1,518. Synthesis gives
        38,097 cells against 45,573 (p19), and the placed partition fills
        49.8% of its core against 53.1%
+   * - 37
+     - EU0 in normal mode. Thread 1 issues r16 and r24 (both in bank 0) and
+       thread 2 r20 and r28 (both in bank 4) in turn, every one a late read,
+       and thread 0's request R reads r8 (bank 0) and r12 (bank 4) with both
+       registers free. Each cycle grants a younger late read, whose bank
+       fails R on condition 4 in the next cycle, so R is never granted and
+       thread 0 stops. A load that waits so can also lose the last tag to a
+       younger load.
+     - Serious
+     - When the oldest queue head that meets conditions 1 to 3 fails
+       condition 4 or 5, no younger late read or load is granted in that
+       cycle, so the head meets conditions 1 to 5 in the next one unless it
+       is a drain cycle. The interface specification states the bound.
+     - The ``banks`` run's three late-wait parts (a bank, a channel and a
+       load waiting for the last tag), the grant checks against the
+       reference model in every run, and faults 9 and 10 of the pipeline
+       model
+     - open: the late-wait parts fail on the check stage of ``3904940`` and
+       pass on ``3b5e8d0``, and sign-off's function checks pass at both
+       levels (``7c46b6f``). The new RTL is not yet laid out and signed off
+       (run p27)
