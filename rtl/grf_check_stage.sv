@@ -225,13 +225,7 @@ module grf_check_stage
 
     assign allowed[candidate] = candidate_valid[candidate] & !drain & (!candidate_send[candidate] | tag_available);
     assign may_go[candidate] = allowed[candidate] & !blocked[candidate];
-    logic [4:0] older_ready;
-
-    for (genvar other = 0; other < CANDIDATES; other++) begin : g_older_ready
-      assign older_ready[other] = first_ready[other] & candidate_older[other][candidate];
-    end
-
-    assign late_wait_hold[candidate] = late_wait & (|older_ready) & (late[candidate] | candidate_send[candidate]);
+    assign late_wait_hold[candidate] = late_wait & (late[candidate] | candidate_send[candidate]);
     assign eligible[candidate] = allowed[candidate] & !late_bank_conflict[candidate] & !late_channel_conflict[candidate]
                                & !write_conflict[candidate] & !pending_stall[candidate] & !late_wait_hold[candidate];
 
@@ -245,8 +239,9 @@ module grf_check_stage
   assign late_banks = granted_src1_bank & {8{late_active}};
 
   // The oldest head whose registers are free and which finds a tag and no drain can still meet the
-  // late read of the last grant. Hold back every younger late read and load in that cycle, so that
-  // nothing younger can renew the conflict or take the last tag, and the head goes in the next cycle.
+  // late read of the last grant. Hold back every late read and load in that cycle, so that nothing
+  // younger can renew the conflict or take the last tag, and the head goes in the next cycle. No
+  // candidate older than that head is eligible, so the hold needs no age compare.
   assign first_ready = oldest({1'b0, allowed[3:0] & ~pending_stall[3:0]}, candidate_older);
   assign late_wait = |(first_ready[3:0] & (late_bank_conflict[3:0] | late_channel_conflict[3:0]));
 
