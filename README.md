@@ -14,25 +14,25 @@ SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
 ## Status
 
-Every level ends SIGNOFF PASS: the partition and the top, frozen and after
-the kit update (runs p26, p26kit, t33, t33kit), and the project's checks
-pass on both designs, flat timing in every mode and corner included.
-Release 1.0 is not yet declared: its last step, `make signoff` from a clean
-clone with an empty build folder at the release commit, has not been run
-since the top's scripts changed (`d791dd3`); the last such run was at
-`528ac18` (4 h 31 min, runs/release.rst).
+The design at this commit is not signed off. The RTL changed at `3b5e8d0`
+(the check stage's rule against a late-read wait, see RTL freeze), and its
+first layout run, p27 (`make signoff` from an empty build folder on
+2026-12-24, runs/release.rst), was stopped in the partition's repair stage,
+which did not converge: setup at SS was -9.3, -6.2 and -15.2 ps after
+rounds 1 to 3, the worst path running through the grant into the send tag
+queue's `available` register. `318f020` takes the age compare out of the
+new hold, which leaves the grants as they were and took the worst setup
+slack after the tree from -50.8 ps (p27) to -26.8 ps in a trial through the
+tree; the next layout run starts from it. The top, the kit update and every
+sign-off run of the new RTL have not run. The function checks of the new
+RTL pass: sign-off's lock, design, bench, mutant and coverage checks at both
+levels (CI), the twelve bench runs, and both protocol models with their
+seeded faults.
 
-The figures below come from `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
-at `d791dd3` on 2026-12-23, 12:04 to 13:58, in the build folder of that
-empty-folder run: the partition's stages were up to date by their content
-stamps and its two sign-off runs were made again, and the top's stages were
-all made again from synthesis. Both top runs failed only on their stale
-pending rows, so the rows were removed (`1077874`) and both top sign-off
-runs were made again, whole, on the same databases (14:53 to 15:33):
-SIGNOFF PASS bergamot_grf, 29 passed, and SIGNOFF PASS bergamot_grf_eco,
-30 passed.
-CI (`.ci/run`) passed on a clean clone of `1581a7d`, which holds these
-records, in 9 minutes.
+The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
+the figures below from `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
+`d791dd3` on 2026-12-23 and both top sign-off runs made again at `1077874`.
+The table's layout, timing and power figures are also that design's.
 
 - Partition p26: SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed
   (setup +30.6 ps at SS, hold +4.5 ps at FF, port skew 37.6 ps).
@@ -60,10 +60,10 @@ run is in the table of runs/index.rst. Each row still open stands in
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Reads per EU per cycle, sustained workload | at least 1.6 | 1.898 (sign-off bench and goal, both levels, p26 and t33); 1.900 (`make bench`); reference model 1.905 and 1.907 | p26, t33, `d791dd3`; `7501ac6`, `eb3cd5a` |
+| Reads per EU per cycle, sustained workload | at least 1.6 | 1.892 (sign-off bench and goal, both levels, CI at `7c46b6f`); 1.890 (`make bench`); reference model 1.896 and 1.903 (seeds 1 and 2) | `7c46b6f`, `3caec8b` |
 | Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p26) | p26 |
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
-| Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 control, gate-level bench 24 of 24 (p26); top mutants 29 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t33) | p26, t33 |
+| Bench, coverage, mutants | sign-off bars | new RTL: bench 15 of 15 items, coverage 100% lines and branches, partition mutants 30 of 30 and 19 of 20 control, top mutants 29 of 30 and 20 of 20 control (CI at `7c46b6f`); gate-level bench not run on the new RTL (24 of 24 on p26 and t33) | `7c46b6f`, p26, t33 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 117 s, pipeline 1,463,800 in 159 s, two threads beside a layout run), every seeded fault caught, pipeline faults 9 and 10 (younger late read or load granted while the oldest ready head waits) included | `8d3bca4` |
 | Core clock, partition, func | 1.0 GHz, WNS >= 0 | +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (SIGNOFF PASS, p26); kit update with the raised capacitance +11.1, +122.1, +167.8 ps (SIGNOFF PASS, p26kit) | p26, p26kit, `d791dd3` |
 | Core clock, top, func | 1.0 GHz and 500 MHz | +8.8 ps at SS, +134.3 ps at TT, +182.3 ps at FF in func, +2.65 ns at SS in shift (SIGNOFF PASS, t33); kit update with the raised capacitance +8.6, +117.2, +166.2 ps (SIGNOFF PASS, t33kit) | t33, t33kit, `d791dd3` |
@@ -83,9 +83,17 @@ run is in the table of runs/index.rst. Each row still open stands in
 
 Open, by class:
 
-- Release 1.0: `make signoff` from a clean clone with an empty build folder
-  at the release commit (about 4.5 hours at twelve threads), and its
-  verdicts and figures compared with this page.
+- The new RTL (`3b5e8d0`) through layout and sign-off at both levels, with
+  its kit update and the project's checks, by `make signoff` from an empty
+  build folder; then release 1.0. Its partition missed setup in the repair
+  stage on the grant path into the send tag queue (run p27).
+- The partition's repair stage on OpenROAD 26Q2: from its second round on,
+  timing repair on the routed parasitics stops on RSZ-0074, a global route
+  that misses pins of its net. The stage then repairs again on placement
+  estimates (`7c46b6f`), which in p27 added 2,502 cells in round 2 and lost
+  9 ps of setup in round 3, so that is no mend. The detailed routes of
+  rounds 1 and 2 each stopped on DRT-1231 before the recipe's next attempt
+  routed.
 - Setup at SS is +8.8 ps at the top and +8.6 ps after its kit update, where
   the plan keeps 30 ps for the kit update; the binding paths are EU inputs
   into the partitions, whose derated views ask up to 272 ps of hold at the
@@ -105,7 +113,7 @@ Open, by class:
 
 ## RTL freeze
 
-The RTL is frozen at `3b5e8d0`. The changes since the first freeze
+The RTL is frozen at `318f020`. The changes since the first freeze
 (`4eb0a29`), each with its reason:
 
 - `66fa2f5`: the MODE registers take no request from the AXI slave before its
@@ -133,6 +141,11 @@ The RTL is frozen at `3b5e8d0`. The changes since the first freeze
   queue head fails conditions 4 or 5 of the check stage, no younger late
   read or load is granted in that cycle. Synthesis went from 38,097 to
   39,033 cells.
+- `318f020`: the hold applies to every late read and load without the age
+  compare, since no candidate older than the waiting head is eligible, so
+  the grants are unchanged. The partition missed setup on the grant path in
+  the repair stage of run p27 (-6.2 to -15.2 ps at SS), and the trial
+  through the tree read -26.8 ps against p27's -50.8 ps, with 38,765 cells.
 
 The partition outline is a 233 x 172 um die with a core inset by 2.16 um
 (228.7 x 167.7 um), measured at 52.0% placed utilization (run p11) and
