@@ -1148,6 +1148,28 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 24,400 placed cells
      - not measured
+   * - p27
+     - ``grf_partition``
+     - ``3b5e8d0``, ``5b0d724``, ``7c46b6f``
+     - ``make signoff`` in a fresh clone with an empty build folder on the check stage's late-read rule: routed with no violation, repair stage stopped on EST-0104 and RSZ-0074 and mended, then stopped in round 4 for not converging
+     - -15.2
+     - -0.118
+     - -0.8
+     - 0
+     - 0
+     - 39,033 after synthesis, 51,525 after round 2
+     - not measured
+   * - p27 trial
+     - ``grf_partition``
+     - ``7c46b6f`` with ``318f020``'s check stage
+     - through the tree at four threads, the late-wait hold without the age compare
+     - -26.8
+     -
+     -
+     -
+     -
+     - 38,765 after synthesis
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). Its figures come from the whole runs of p26 and p26kit in ``make
@@ -1162,4 +1184,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule.

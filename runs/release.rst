@@ -560,3 +560,145 @@ shift hold +4.5 ps fast; on p26kit and t33kit func setup +8.4 ps slow, hold
 .. figure:: pictures/bergamot_grf_t33_routed.png
 
    Run t33 after the third round of the top's repair stage (variant eco).
+
+Run p27: the partition with the check stage's late-read rule
+------------------------------------------------------------
+
+``3b5e8d0`` changes the check stage: when the oldest queue head that meets
+conditions 1 to 3 fails condition 4 or 5, no younger candidate that makes a
+late read or is a load is granted in that cycle. Before it, a request whose
+registers were free could wait without bound while younger requests of
+other threads kept making late reads in its banks. The ``banks`` run's three
+late-wait parts fail on the check stage of ``3904940`` (2,497 errors, among
+them ``younger request 3279 granted in 4618, ahead of request 3278``) and
+pass on ``3b5e8d0``. The sustained workload reads 1.890 reads per EU per
+cycle in ``make bench`` (1.900 before) and 1.892 in sign-off's bench, and
+the reference model 1.896 and 1.903 (seeds 1 and 2; 1.905 and 1.907
+before).
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` started at 00:12 on
+2026-12-24 in a fresh clone of ``3b5e8d0`` with an empty build folder, on a
+new machine (OpenROAD 26Q2). Synthesis gave 39,033 cells (38,097 before the
+change, the same scripts), and the stages up to routing ran as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - p27
+   * - synthesis to placement
+     - 00:12 to 00:27
+   * - after the tree and its repair, SS
+     - -50.8 ps (p21: -28.7 ps), 3,128 cells to SLVT
+   * - after global route and its repair
+     - -26.5 ps
+   * - detailed route
+     - no violation
+   * - routed, before the repair stage
+     - setup -3.6 ps, hold -15.2 ps
+
+The worst path after the tree ran from the arrival register's queue select
+through the candidate checks and the grant into the send tag queue's
+``available`` register (-56.4 ps with placement parasitics).
+
+The repair stage (``make partition-eco``'s recipe) stopped twice on the new
+machine, and each stop was mended in the scripts:
+
+- In round 1, ``repair_clock_slew`` split a leaf at its largest size
+  (FLW-0585), and the next pass's timing query stopped with EST-0104
+  (inconsistent parasitics state), as moved register pins had stopped the
+  top's stage in t31. From ``5b0d724`` every split marks the parasitics
+  stale, and the stage makes the estimate again and reads the routed SPEF
+  over it after each clock step. ``make signoff`` was started again in the
+  same folder at 01:46; the stages up to routing were up to date by their
+  content stamps.
+- In round 2, ``repair_timing -setup`` stopped with RSZ-0074 (``Failed to
+  build tree from global routes for pin '_34091_/Y' and net '_10844_' ...
+  found route to 1 pins, expected 2``). Repair with ``-skip_buffering``
+  (``812b51f``) stopped the same way on ``_01774_``, and keeping each named
+  net as it is (``1041ce5``) stopped on five nets in turn and then twice on
+  one. From ``7c46b6f`` a repair that stops on RSZ-0074 runs again on
+  placement estimates, and the next round judges it on its new routes. The
+  partition's repair and kit stages and the top's use it.
+
+Round 1 ran under the recipe at ``5b0d724``. Rounds 2 and following ran
+from round 1's database by a copy of the recipe's loop at ``7c46b6f``: the
+later mends change only what happens after a stop on RSZ-0074, which round 1
+did not meet, so a clean run at ``7c46b6f`` would repeat round 1 as it ran.
+Each round's report after its new routes (FLW-0550, FLW-0588):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup
+     - Hold
+     - Port registers from the mean
+     - Cells after the round
+     - Nets routed again
+   * - 1
+     - -9.3 ps
+     - -6.0 ps
+     - -25.2 to +36.1 ps
+     - 48,609 before, 49,023 after
+     - 774, the first attempt stopped on DRT-1231
+   * - 2
+     - -6.2 ps
+     - -1.0 ps
+     - -25.9 to +41.3 ps
+     - 51,525 (repair on placement estimates after RSZ-0074)
+     - 4,618, the first attempt stopped on DRT-1231
+   * - 3
+     - -15.2 ps (TNS -117.6 ps)
+     - -0.8 ps
+     - -26.0 to +45.8 ps
+     - not read
+     - 485
+
+The loop did not converge, so the run was stopped in round 4 at 04:41. On
+round 2's database with round 3's extraction (SS, OpenSTA), two endpoints
+failed::
+
+  u_send_tag_queue.available$_SDFF_PN0_/D (SDFHx4_ASAP7_75t_L) 1290.36 1296.52   -6.16 (VIOLATED)
+  u_send_tag_queue.count[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  1291.46 1291.56   -0.09 (VIOLATED)
+
+The worst path starts at ``u_issue_queue.head_valid[3]`` (clock at 402.5 ps)
+and runs through 28 cells of the candidate checks and the grant into
+``available``, whose clock arrives at 329.5 ps. Nothing after the repair
+stage ran: the partition's views, its sign-off, its kit update, the top and
+the project's checks.
+
+Trial through the tree with the age compare taken out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No candidate older than the oldest ready head is eligible, so the hold can
+apply to every late read and load (``318f020``). Yosys's ``equiv_make``,
+``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` against ``3b5e8d0``
+prove 3,319 of 3,320 signal pairs equal, every output among them; the one
+left is the arrival register's eligibility, which differs only where a valid
+queue head is not older than the arrival register, which the design
+specification rules out. ``make bench`` passes its twelve runs at 1.890 reads per EU per
+cycle. ``make partition-cts THREADS=4`` at ``7c46b6f`` with that check stage
+(04:17 to 04:45):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - p27 (``3b5e8d0``, 12 threads)
+     - trial (``318f020``'s check stage, 4 threads)
+   * - cells after synthesis
+     - 39,033
+     - 38,765
+   * - worst setup after the tree's repair, SS
+     - -50.8 ps
+     - -26.8 ps
+
+The thread counts differ, so the placements differ as well as the logic.
+``make signoff`` at ``e9c0f67`` started in a fresh clone with an empty build
+folder at 04:48 and was ended with this session before its partition was
+routed.
+
+.. figure:: pictures/grf_partition_p27_routed.png
+
+   Run p27 after routing, before the repair stage (variant base).
