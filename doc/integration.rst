@@ -298,6 +298,11 @@ commit. The manifest names the checkout it was made from.
 Hand-off of runs p26 and t33
 ============================
 
+These views are of the RTL before the check stage's late-read rule
+(``3b5e8d0``), whose layout is not yet signed off. Its ports, pins,
+floorplan and constraints are unchanged, so the views stand for the
+interface, and the new design's views replace them once it is signed off.
+
 ``make handoff THREADS=1`` was run on the databases of runs/release.rst's
 ``make signoff`` at ``d791dd3``: the frozen design from p26's repair stage
 and t33's repair stage (``build/handoff/frozen``), and the kit update from
