@@ -2762,6 +2762,39 @@ module bergamot_grf_tb;
   // the write buffer fills with writebacks to one bank while every request reads that bank, and held
   // returns to the bank are then let go, so drain cycles find both buffers waiting on it. each register
   // is written once, so a write lost to a return shows when the registers are read back.
+  // 120 reads of registers 0 to 3 of the bank, threads in turn
+  task automatic plan_bank_reads(int eu, int bank);
+    for (int position = 0; position < 120; position++) begin
+      request_t read;
+      read = '{default: 0};
+      read.grant_cycle = -1;
+      read.thread = 2'(position % 4);
+      read.src0 = 8'(8 * ((position / 4) % 4) + bank);
+      read.src0_en = 1'b1;
+      agent[eu].plan.push_back(read);
+    end
+    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+  endtask
+
+  // reads of every thread back from the bank, numbers 6 and 7 left out
+  task automatic plan_read_back(int eu, int bank, int end_number);
+    for (int number = 4; number < end_number; number++) begin
+      for (int thread = 0; thread < 4; thread++) begin
+        request_t read;
+        if (number >= 6 && number < 8) begin
+          continue;
+        end
+        read = '{default: 0};
+        read.grant_cycle = -1;
+        read.thread = 2'(thread);
+        read.src0 = 8'(8 * number + bank);
+        read.src0_en = 1'b1;
+        agent[eu].plan.push_back(read);
+      end
+    end
+    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+  endtask
+
   task automatic write_return_clash(int bank);
     int start;
     fabric.hold = 1'b1;
@@ -2776,16 +2809,7 @@ module bergamot_grf_tb;
         load.send = 1'b1;
         agent[eu].plan.push_back(load);
       end
-      for (int position = 0; position < 120; position++) begin
-        request_t read;
-        read = '{default: 0};
-        read.grant_cycle = -1;
-        read.thread = 2'(position % 4);
-        read.src0 = 8'(8 * ((position / 4) % 4) + bank);
-        read.src0_en = 1'b1;
-        agent[eu].plan.push_back(read);
-      end
-      agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+      plan_bank_reads(eu, bank);
     end
     start = cycle;
     while (agent[0].tags_outstanding.size() < 4 || agent[1].tags_outstanding.size() < 4
@@ -2818,21 +2842,7 @@ module bergamot_grf_tb;
 
     // read back what the writebacks and returns left
     for (int eu = 0; eu < EUS; eu++) begin
-      for (int number = 4; number < 12; number++) begin
-        for (int thread = 0; thread < 4; thread++) begin
-          request_t read;
-          if (number >= 6 && number < 8) begin
-            continue;
-          end
-          read = '{default: 0};
-          read.grant_cycle = -1;
-          read.thread = 2'(thread);
-          read.src0 = 8'(8 * number + bank);
-          read.src0_en = 1'b1;
-          agent[eu].plan.push_back(read);
-        end
-      end
-      agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+      plan_read_back(eu, bank, 12);
     end
     while (agent[0].plan.size() + agent[1].plan.size() + agent[2].plan.size() + agent[3].plan.size() > 0) begin
       @(inputs_driven);
@@ -2856,16 +2866,7 @@ module bergamot_grf_tb;
       load.send = 1'b1;
       agent[eu].plan.push_back(load);
     end
-    for (int position = 0; position < 120; position++) begin
-      request_t read;
-      read = '{default: 0};
-      read.grant_cycle = -1;
-      read.thread = 2'(position % 4);
-      read.src0 = 8'(8 * ((position / 4) % 4) + bank);
-      read.src0_en = 1'b1;
-      agent[eu].plan.push_back(read);
-    end
-    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+    plan_bank_reads(eu, bank);
     start = cycle;
     while (agent[eu].tags_outstanding.size() < grf_ref_model_pkg::RETURN_CREDITS) begin
       @(inputs_driven);
@@ -2890,21 +2891,7 @@ module bergamot_grf_tb;
     stop_traffic();
 
     // read back what the writebacks and returns left
-    for (int number = 4; number < 9; number++) begin
-      for (int thread = 0; thread < 4; thread++) begin
-        request_t read;
-        if (number >= 6 && number < 8) begin
-          continue;
-        end
-        read = '{default: 0};
-        read.grant_cycle = -1;
-        read.thread = 2'(thread);
-        read.src0 = 8'(8 * number + bank);
-        read.src0_en = 1'b1;
-        agent[eu].plan.push_back(read);
-      end
-    end
-    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+    plan_read_back(eu, bank, 9);
     while (agent[eu].plan.size() > 0) begin
       @(inputs_driven);
     end
