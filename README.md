@@ -22,8 +22,8 @@ which did not converge: setup at SS was -9.3, -6.2 and -15.2 ps after
 rounds 1 to 3, the worst path running through the grant into the send tag
 queue's `available` register. `318f020` takes the age compare out of the
 new hold, which leaves the grants as they were and took the worst setup
-slack after the tree from -50.8 ps (p27) to -26.8 ps in a trial through the
-tree; the next layout run starts from it. The top, the kit update and every
+slack after the tree from -50.8 ps (p27) to -26.8 ps (trial, and `make
+signoff` at `e9c0f67` through the tree); the next layout run starts from it. The top, the kit update and every
 sign-off run of the new RTL have not run. The function checks of the new
 RTL pass: sign-off's lock, design, bench, mutant and coverage checks at both
 levels (CI), the twelve bench runs, and both protocol models with their
