@@ -635,27 +635,28 @@ proc route_eco {drc_report routed_db attempts} {
   }
 }
 
-# timing repair on incremental routes
-# With the routed parasitics read, repair builds its trees from the
-# incremental global routes, and in the partition's second round of p27 a net
-# whose route reached fewer pins than the net has stopped repair_timing
-# (RSZ-0074), on one net after another. On that stop the repair runs again on
-# placement estimates, whose trees are Steiner trees, and the next round judges
-# the result on its new routes.
+# timing repair on the routed parasitics
+# On a database whose nets all have wires, repair_timing of OpenROAD 26Q2 sets
+# the parasitics source to detailed routing, and its buffering moves then
+# build each net's tree from the incremental global routes. After a round of
+# this stage, those routes reach fewer pins than some nets have: in p27's
+# second and third rounds repair gave 129 and 63 warnings that it could not
+# build a driver's tree (RSZ-0075), and
+# stopped on a net whose route missed a pin (RSZ-0074). Repair is therefore
+# run with the placement source kept, which the command leaves alone when the
+# design does not read as routed: its trees are Steiner trees, as in the
+# flow's stages before routing, and timing stays on the routed parasitics
+# read over the placement estimate. Run p27 had instead repaired again on
+# placement estimates after the stop: that read -42.6 ps where the routed
+# parasitics read -6.0, and added 2,502 cells.
 proc repair_timing_on_routes {args} {
-  set ::repair_arguments $args
-  with_output_to_variable output {
-    set ::repair_failed [catch {repair_timing {*}$::repair_arguments} ::repair_message]
-  }
-  puts -nonewline $output
-  if {!$::repair_failed} {
+  rename ::design_is_routed ::design_is_routed_stock
+  proc ::design_is_routed {args} {
     return 0
   }
-  if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> name]} {
-    error $::repair_message
-  }
-  utl::warn FLW 975 "repair_timing $args stopped on net $name (RSZ-0074), run again on placement estimates"
-  estimate_parasitics -placement
-  repair_timing {*}$args
-  return 1
+  est::set_parasitics_src placement
+  catch {repair_timing {*}$args} message options
+  rename ::design_is_routed {}
+  rename ::design_is_routed_stock ::design_is_routed
+  return -options $options $message
 }
