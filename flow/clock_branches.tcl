@@ -86,7 +86,11 @@ proc pin_arrival {pin} {
 # port registers move to the leaf net nearby, behind the same clock gate or
 # none, whose registers' arrival lies nearest that mean. A port register left at the far end of a long branch
 # otherwise breaks the arrival window that the port budgets assume.
-proc pull_port_registers {pins window radius} {
+# A leaf takes registers only up to capacity. Judged by its arrival before the
+# moves, one leaf of run p28's tree took 87 operand registers (97 in all,
+# against the builder's clusters of 10), and after routing they were clocked
+# 68 ps after the port registers' mean.
+proc pull_port_registers {pins window radius {capacity 16}} {
   set block [ord::get_db_block]
   set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
   sta::worst_slack -max
@@ -111,8 +115,9 @@ proc pull_port_registers {pins window radius} {
     }
   }
 
-  # leaf nets and their arrival
+  # leaf nets, their arrival and registers
   set leaves {}
+  set load {}
   foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
     if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -122,12 +127,19 @@ proc pull_port_registers {pins window radius} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    set registers 0
+    set arrival ""
     foreach sink [$net getITerms] {
       if {[[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
-        set sink_pin [get_pins [[$sink getInst] getName]/CLK]
-        lappend leaves [list $net [$inst getLocation] [pin_arrival $sink_pin]]
-        break
+        if {!$registers} {
+          set arrival [pin_arrival [get_pins [[$sink getInst] getName]/CLK]]
+        }
+        incr registers
       }
+    }
+    if {$registers} {
+      lappend leaves [list $net [$inst getLocation] $arrival]
+      dict set load [$net getName] $registers
     }
   }
 
@@ -155,7 +167,7 @@ proc pull_port_registers {pins window radius} {
       if {[dict exists $gated_nets [$net getName]]} {
         set leaf_domain [dict get $gated_nets [$net getName]]
       }
-      if {$leaf_domain ne $domain} {
+      if {$leaf_domain ne $domain || [dict get $load [$net getName]] >= $capacity} {
         continue
       }
       set error [expr {abs($leaf_arrival - $mean)}]
@@ -169,8 +181,10 @@ proc pull_port_registers {pins window radius} {
       continue
     }
     set clock_pin [$inst findITerm CLK]
+    dict incr load [[$clock_pin getNet] getName] -1
     $clock_pin disconnect
     $clock_pin connect $best
+    dict incr load [$best getName]
     utl::info FLW 562 "[$inst getName]: clock at [format %.1f $arrival] ps, mean [format %.1f $mean] ps, moves to [$best getName] ([format %.1f $best_error] ps from the mean)"
     incr moved
   }

@@ -139,7 +139,8 @@ foreach gate $gates {
 set port_pins [port_register_pins]
 set moved [pull_port_registers $port_pins 35 30]
 estimate_parasitics -placement
-utl::info FLW 523 "port registers: [llength $port_pins], $moved moved, mean clock arrival [format %.1f [clock_arrival $port_pins]] ps"
+lassign [port_register_spread $port_pins] mean early late
+utl::info FLW 523 "port registers: [llength $port_pins], $moved moved, clock from [format %.1f $early] to [format %.1f $late] ps around the mean of [format %.1f $mean] ps"
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
