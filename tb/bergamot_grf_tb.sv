@@ -1585,6 +1585,121 @@ module bergamot_grf_tb;
     stop_traffic();
   endtask
 
+  // thread a writes r3, reads r3 into r2 and then reads r2. once the writeback of r3 lets the second
+  // request go, the third is a queue head that finds r2 pending in its first cycle there, so it is the
+  // reserved candidate without being granted. thread b's read of bank 3 is a younger head beside it, and
+  // a writeback of bank 3 arrives at the grant edge. bank 3 is then chosen for a write in the next cycle,
+  // so thread b's read must go two cycles after the grant, not one. every ordered pair of threads is run.
+  task automatic reserved_write_part();
+    for (int pair = 0; pair < 12; pair++) begin
+      int older;
+      int younger;
+      int serial [EUS];
+      int due [EUS];
+      bit placed [EUS];
+      request_t reader [EUS];
+      int start;
+      older = pair / 3;
+      younger = (older + 1 + pair % 3) % 4;
+      for (int eu = 0; eu < EUS; eu++) begin
+        request_t request;
+        agent[eu].wb_delay_min = 6;
+        agent[eu].wb_delay_max = 6;
+        agent[eu].keep_grants = 1'b1;
+        agent[eu].grant_cycles.delete();
+        agent[eu].accept_cycles.delete();
+        agent[eu].writeback_cycles.delete();
+        serial[eu] = agent[eu].serial;
+        placed[eu] = 1'b0;
+        due[eu] = NEVER;
+
+        request = '{default: 0};
+        request.grant_cycle = -1;
+        request.thread = 2'(older);
+        request.dst = 8'd3;
+        request.dst_en = 1'b1;
+        agent[eu].plan.push_back(request);
+        request.src0 = 8'd3;
+        request.src0_en = 1'b1;
+        request.dst = 8'd2;
+        agent[eu].plan.push_back(request);
+        request.src0 = 8'd2;
+        request.dst_en = 1'b0;
+        agent[eu].plan.push_back(request);
+        agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+
+        reader[eu] = '{default: 0};
+        reader[eu].grant_cycle = -1;
+        reader[eu].thread = 2'(younger);
+        reader[eu].src0 = 8'd3;
+        reader[eu].src0_en = 1'b1;
+      end
+
+      // the writeback of bank 3 two cycles after the one of r3, and the read of thread b between them
+      start = cycle;
+      while (!(placed[0] && placed[1] && placed[2] && placed[3])) begin
+        @(inputs_driven);
+        for (int eu = 0; eu < EUS; eu++) begin
+          if (due[eu] == NEVER && agent[eu].writebacks.size() > 0) begin
+            due[eu] = agent[eu].writebacks[0].due;
+            agent[eu].writebacks.push_back('{due[eu] + 2, 2'(younger), 8'd11,
+                                             grf_ref_model_pkg::physical_index(1'b0, 2'(younger), 8'd11),
+                                             grf_ref_model_pkg::random_data(), 1'b1});
+          end
+          if (!placed[eu] && cycle == due[eu]) begin
+            agent[eu].plan.push_back(reader[eu]);
+            placed[eu] = 1'b1;
+          end
+        end
+        if (cycle - start > 100) begin
+          grf_ref_model_pkg::report_error($sformatf("cycle %0d: reserved write part %0d not set up", cycle, pair));
+          finish_run();
+        end
+      end
+      wait_quiet(200);
+
+      for (int eu = 0; eu < EUS; eu++) begin
+        int first_write;
+        int bank_write;
+        int granted;
+        int reader_accept;
+        int reader_grant;
+        bit complete;
+        complete = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          complete &= agent[eu].accept_cycles.exists(serial[eu] + k) && agent[eu].grant_cycles.exists(serial[eu] + k);
+        end
+        first_write = grf_ref_model_pkg::physical_index(1'b0, 2'(older), 8'd3);
+        bank_write = grf_ref_model_pkg::physical_index(1'b0, 2'(younger), 8'd11);
+        complete &= agent[eu].writeback_cycles.exists(first_write) && agent[eu].writeback_cycles.exists(bank_write);
+        if (!complete) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d incomplete", eu, pair));
+          continue;
+        end
+        granted = agent[eu].grant_cycles[serial[eu] + 1];
+        reader_accept = agent[eu].accept_cycles[serial[eu] + 3];
+        reader_grant = agent[eu].grant_cycles[serial[eu] + 3];
+        if (granted != agent[eu].writeback_cycles[first_write] + 2) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d: request %0d granted in %0d, its register's writeback accepted in %0d",
+                                                    eu, pair, serial[eu] + 1, granted,
+                                                    agent[eu].writeback_cycles[first_write]));
+        end else if (reader_accept >= granted || agent[eu].writeback_cycles[bank_write] != granted) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d not set up: read accepted in %0d, writeback of bank 3 in %0d, grant in %0d",
+                                                    eu, pair, reader_accept, agent[eu].writeback_cycles[bank_write],
+                                                    granted));
+        end else if (reader_grant != granted + 2) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d: thread %0d's read of bank 3 granted in %0d, expected %0d, while thread %0d's reader waits on its source",
+                                                    eu, pair, younger, reader_grant, granted + 2, older));
+        end
+      end
+    end
+    for (int eu = 0; eu < EUS; eu++) begin
+      agent[eu].keep_grants = 1'b0;
+      agent[eu].kind = grf_tb_pkg::GENERATE_NONE;
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_banks();
     generator_t settings;
     settings = grf_tb_pkg::default_generator();
@@ -1611,6 +1726,7 @@ module bergamot_grf_tb;
     for (int part = 0; part < 3; part++) begin
       late_wait_part(part);
     end
+    reserved_write_part();
     check_idle();
   endtask
 
