@@ -3014,6 +3014,157 @@ module bergamot_grf_tb;
     stop_traffic();
   endtask
 
+  // reads of one register of the bank in each cycle, by the given threads in turn
+  task automatic plan_stream(int eu, int bank, int first_thread, int threads, int count);
+    for (int position = 0; position < count; position++) begin
+      request_t read;
+      read = '{default: 0};
+      read.grant_cycle = -1;
+      read.thread = 2'(first_thread + position % threads);
+      read.src0 = 8'(8 * (position % 4) + bank);
+      read.src0_en = 1'b1;
+      agent[eu].plan.push_back(read);
+    end
+    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+  endtask
+
+  // six held returns to the bank fill the return buffer while the bank is read, the last of them to
+  // thread 1's register 40 + bank
+  task automatic return_buffer_fill(int eu, int bank);
+    int start;
+    fabric.hold = 1'b1;
+    for (int position = 0; position < grf_ref_model_pkg::RETURN_CREDITS; position++) begin
+      request_t load;
+      load = '{default: 0};
+      load.grant_cycle = -1;
+      load.thread = 2'(position % 4);
+      load.dst = 8'(8 * (4 + position / 4) + bank);
+      load.dst_en = 1'b1;
+      load.send = 1'b1;
+      agent[eu].plan.push_back(load);
+    end
+    plan_stream(eu, bank, 0, 4, 60);
+    start = cycle;
+    while (agent[eu].tags_outstanding.size() < grf_ref_model_pkg::RETURN_CREDITS) begin
+      @(inputs_driven);
+      if (cycle - start > 200) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the return buffer fill not granted", eu));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+    fabric.hold = 1'b0;
+    while (agent[eu].plan.size() > 0) begin
+      @(inputs_driven);
+    end
+    stop_traffic();
+  endtask
+
+  // a return to another bank reaches a full return buffer while two writebacks to the read bank wait in
+  // the write buffer. the second of them goes to the given thread's register 40 + bank, which does not
+  // concern the return, so it must not change when the return is written. the delay is from the return's
+  // acceptance to the grant of a request that rewrites its register.
+  task automatic return_beside_entries(int eu, int bank, int entry_thread, output int delay);
+    int other_bank;
+    int serial;
+    int start;
+    int release_cycle;
+    int index;
+    int returned [6];
+    int entries [2];
+    other_bank = bank ^ 4;
+    delay = NEVER;
+    fabric.hold = 1'b1;
+    agent[eu].return_delay_min = 1;
+    agent[eu].return_delay_max = 1;
+    agent[eu].keep_grants = 1'b1;
+    agent[eu].grant_cycles.delete();
+    agent[eu].writeback_cycles.delete();
+
+    // five loads to the bank, one to the other bank, and the rewrite that waits for the last return
+    for (int position = 0; position < 6; position++) begin
+      request_t load;
+      load = '{default: 0};
+      load.grant_cycle = -1;
+      load.thread = 2'(1 + position % 3);
+      load.dst = 8'(8 * (6 + position / 3) + bank);
+      if (position == 5) begin
+        load.thread = 2'd0;
+        load.dst = 8'(40 + other_bank);
+      end
+      load.dst_en = 1'b1;
+      load.send = 1'b1;
+      agent[eu].plan.push_back(load);
+    end
+    begin
+      request_t rewrite;
+      rewrite = '{default: 0};
+      rewrite.grant_cycle = -1;
+      rewrite.dst = 8'(40 + other_bank);
+      rewrite.dst_en = 1'b1;
+      serial = agent[eu].serial + 6;
+      agent[eu].plan.push_back(rewrite);
+    end
+    plan_stream(eu, bank, 1, 3, 60);
+    start = cycle;
+    while (agent[eu].tags_outstanding.size() < 6) begin
+      @(inputs_driven);
+      if (cycle - start > 200) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the return beside the write entries not granted", eu));
+        finish_run();
+      end
+    end
+
+    // the returns are taken from the next cycle on, and the writebacks follow the first by 5 and 6 cycles
+    wait_cycles(4);
+    release_cycle = cycle + 1;
+    agent[eu].writebacks.push_back('{release_cycle + 5, 2'd3, 8'(40 + bank),
+                                     grf_ref_model_pkg::physical_index(1'b0, 2'd3, 8'(40 + bank)),
+                                     grf_ref_model_pkg::random_data(), 1'b1});
+    agent[eu].writebacks.push_back('{release_cycle + 6, 2'(entry_thread), 8'(40 + bank),
+                                     grf_ref_model_pkg::physical_index(1'b0, 2'(entry_thread), 8'(40 + bank)),
+                                     grf_ref_model_pkg::random_data(), 1'b1});
+    fabric.hold = 1'b0;
+    start = cycle;
+    while (!agent[eu].grant_cycles.exists(serial)) begin
+      @(inputs_driven);
+      if (cycle - start > 300) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: rewrite after the return beside the write entries not granted", eu));
+        finish_run();
+      end
+    end
+
+    // the returns in consecutive cycles and the writebacks as planned, or the case is not set up
+    for (int position = 0; position < 6; position++) begin
+      index = grf_ref_model_pkg::physical_index(1'b0, 2'(1 + position % 3), 8'(8 * (6 + position / 3) + bank));
+      if (position == 5) begin
+        index = grf_ref_model_pkg::physical_index(1'b0, 2'd0, 8'(40 + other_bank));
+      end
+      returned[position] = agent[eu].send_dst_until[index] - 64;
+    end
+    entries[0] = grf_ref_model_pkg::physical_index(1'b0, 2'd3, 8'(40 + bank));
+    entries[1] = grf_ref_model_pkg::physical_index(1'b0, 2'(entry_thread), 8'(40 + bank));
+    for (int entry = 0; entry < 2; entry++) begin
+      entries[entry] = agent[eu].writeback_cycles.exists(entries[entry]) ? agent[eu].writeback_cycles[entries[entry]] : NEVER;
+    end
+    for (int position = 0; position < 6; position++) begin
+      if (returned[position] != release_cycle + position) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: return %0d beside the write entries accepted in %0d, expected %0d",
+                                                  eu, position, returned[position], release_cycle + position));
+      end
+    end
+    if (entries[0] != release_cycle + 5 || entries[1] != release_cycle + 6) begin
+      grf_ref_model_pkg::report_error($sformatf("eu%0d: writebacks beside the return accepted in %0d and %0d, expected %0d and %0d",
+                                                eu, entries[0], entries[1], release_cycle + 5, release_cycle + 6));
+    end
+    delay = agent[eu].grant_cycles[serial] - returned[5];
+    agent[eu].keep_grants = 1'b0;
+    while (agent[eu].plan.size() > 0) begin
+      @(inputs_driven);
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_drain();
     int largest;
     stall_limit = 150;
@@ -3097,6 +3248,24 @@ module bergamot_grf_tb;
     for (int eu = 0; eu < EUS; eu++) begin
       full_buffers_clash(eu, 1 + 5 * (eu % 2));
       full_buffers_clash(eu, (4 + 3 * eu) % 8);
+    end
+    check_idle();
+
+    // the register of a waiting write-buffer entry has no bearing on a return to another register
+    for (int eu = 0; eu < EUS; eu++) begin
+      int bank;
+      int delays [2];
+      bank = (2 + 3 * eu) % 8;
+      for (int pass = 0; pass < 2; pass++) begin
+        return_buffer_fill(eu, bank);
+        return_beside_entries(eu, bank, 1 + pass, delays[pass]);
+      end
+      $display("return beside write entries eu%0d: rewrite granted %0d and %0d cycles after the return",
+               eu, delays[0], delays[1]);
+      if (delays[0] != delays[1]) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: return to bank %0d cleared its register %0d cycles after acceptance beside a write entry of thread 1's register %0d, %0d beside thread 2's",
+                                                  eu, bank ^ 4, delays[0], 40 + bank, delays[1]));
+      end
     end
     check_idle();
   endtask
