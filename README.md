@@ -29,8 +29,11 @@ RTL pass: sign-off's lock, design, bench, mutant and coverage checks at both
 levels (CI on a clean clone of `8eac944` passed in 24 minutes beside a
 layout run), the twelve bench runs, and both protocol models with their
 seeded faults. The top's mutant 25 (an age bit of the reserved-candidate
-pick stuck at 1) and the partition's control mutant 102 (a same-register
-compare of the write arbiter) survive with no test that catches them.
+pick stuck at 1) is now caught by the `banks` run's reserved-candidate part,
+and the partition's control mutant 102 (a same-register compare of the write
+arbiter) by the `drain` run's return beside write-buffer entries. Sign-off's
+mutant checks at `0c262bf` caught every mutant at both levels, and `make
+bench` passed there. The rest of CI has not run on those two bench commits.
 
 The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
 the figures below from `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
@@ -66,7 +69,7 @@ run is in the table of runs/index.rst. Each row still open stands in
 | Reads per EU per cycle, sustained workload | at least 1.6 | 1.892 (sign-off bench and goal, both levels, CI at `8eac944`); 1.890 (`make bench`); reference model 1.896 and 1.903 (seeds 1 and 2) | `8eac944` |
 | Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p26) | p26 |
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
-| Bench, coverage, mutants | sign-off bars | new RTL: bench 15 of 15 items, coverage 100% lines and branches, partition mutants 30 of 30 and 19 of 20 control, top mutants 29 of 30 and 20 of 20 control (CI at `8eac944`); gate-level bench not run on the new RTL (24 of 24 on p26 and t33) | `8eac944`, p26, t33 |
+| Bench, coverage, mutants | sign-off bars | new RTL: bench 15 of 15 items, coverage 100% lines and branches (CI at `8eac944`); partition mutants 30 of 30 and 20 of 20 control, top mutants 30 of 30 and 20 of 20 control (mutant checks at `0c262bf`); gate-level bench not run on the new RTL (24 of 24 on p26 and t33) | `8eac944`, `0c262bf`, p26, t33 |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 117 s, pipeline 1,463,800 in 159 s, two threads beside a layout run), every seeded fault caught, pipeline faults 9 and 10 (younger late read or load granted while the oldest ready head waits) included | `8d3bca4` |
 | Core clock, partition, func | 1.0 GHz, WNS >= 0 | +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (SIGNOFF PASS, p26); kit update with the raised capacitance +11.1, +122.1, +167.8 ps (SIGNOFF PASS, p26kit) | p26, p26kit, `d791dd3` |
 | Core clock, top, func | 1.0 GHz and 500 MHz | +8.8 ps at SS, +134.3 ps at TT, +182.3 ps at FF in func, +2.65 ns at SS in shift (SIGNOFF PASS, t33); kit update with the raised capacitance +8.6, +117.2, +166.2 ps (SIGNOFF PASS, t33kit) | t33, t33kit, `d791dd3` |
