@@ -1585,6 +1585,121 @@ module bergamot_grf_tb;
     stop_traffic();
   endtask
 
+  // thread a writes r3, reads r3 into r2 and then reads r2. once the writeback of r3 lets the second
+  // request go, the third is a queue head that finds r2 pending in its first cycle there, so it is the
+  // reserved candidate without being granted. thread b's read of bank 3 is a younger head beside it, and
+  // a writeback of bank 3 arrives at the grant edge. bank 3 is then chosen for a write in the next cycle,
+  // so thread b's read must go two cycles after the grant, not one. every ordered pair of threads is run.
+  task automatic reserved_write_part();
+    for (int pair = 0; pair < 12; pair++) begin
+      int older;
+      int younger;
+      int serial [EUS];
+      int due [EUS];
+      bit placed [EUS];
+      request_t reader [EUS];
+      int start;
+      older = pair / 3;
+      younger = (older + 1 + pair % 3) % 4;
+      for (int eu = 0; eu < EUS; eu++) begin
+        request_t request;
+        agent[eu].wb_delay_min = 6;
+        agent[eu].wb_delay_max = 6;
+        agent[eu].keep_grants = 1'b1;
+        agent[eu].grant_cycles.delete();
+        agent[eu].accept_cycles.delete();
+        agent[eu].writeback_cycles.delete();
+        serial[eu] = agent[eu].serial;
+        placed[eu] = 1'b0;
+        due[eu] = NEVER;
+
+        request = '{default: 0};
+        request.grant_cycle = -1;
+        request.thread = 2'(older);
+        request.dst = 8'd3;
+        request.dst_en = 1'b1;
+        agent[eu].plan.push_back(request);
+        request.src0 = 8'd3;
+        request.src0_en = 1'b1;
+        request.dst = 8'd2;
+        agent[eu].plan.push_back(request);
+        request.src0 = 8'd2;
+        request.dst_en = 1'b0;
+        agent[eu].plan.push_back(request);
+        agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+
+        reader[eu] = '{default: 0};
+        reader[eu].grant_cycle = -1;
+        reader[eu].thread = 2'(younger);
+        reader[eu].src0 = 8'd3;
+        reader[eu].src0_en = 1'b1;
+      end
+
+      // the writeback of bank 3 two cycles after the one of r3, and the read of thread b between them
+      start = cycle;
+      while (!(placed[0] && placed[1] && placed[2] && placed[3])) begin
+        @(inputs_driven);
+        for (int eu = 0; eu < EUS; eu++) begin
+          if (due[eu] == NEVER && agent[eu].writebacks.size() > 0) begin
+            due[eu] = agent[eu].writebacks[0].due;
+            agent[eu].writebacks.push_back('{due[eu] + 2, 2'(younger), 8'd11,
+                                             grf_ref_model_pkg::physical_index(1'b0, 2'(younger), 8'd11),
+                                             grf_ref_model_pkg::random_data(), 1'b1});
+          end
+          if (!placed[eu] && cycle == due[eu]) begin
+            agent[eu].plan.push_back(reader[eu]);
+            placed[eu] = 1'b1;
+          end
+        end
+        if (cycle - start > 100) begin
+          grf_ref_model_pkg::report_error($sformatf("cycle %0d: reserved write part %0d not set up", cycle, pair));
+          finish_run();
+        end
+      end
+      wait_quiet(200);
+
+      for (int eu = 0; eu < EUS; eu++) begin
+        int first_write;
+        int bank_write;
+        int granted;
+        int reader_accept;
+        int reader_grant;
+        bit complete;
+        complete = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          complete &= agent[eu].accept_cycles.exists(serial[eu] + k) && agent[eu].grant_cycles.exists(serial[eu] + k);
+        end
+        first_write = grf_ref_model_pkg::physical_index(1'b0, 2'(older), 8'd3);
+        bank_write = grf_ref_model_pkg::physical_index(1'b0, 2'(younger), 8'd11);
+        complete &= agent[eu].writeback_cycles.exists(first_write) && agent[eu].writeback_cycles.exists(bank_write);
+        if (!complete) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d incomplete", eu, pair));
+          continue;
+        end
+        granted = agent[eu].grant_cycles[serial[eu] + 1];
+        reader_accept = agent[eu].accept_cycles[serial[eu] + 3];
+        reader_grant = agent[eu].grant_cycles[serial[eu] + 3];
+        if (granted != agent[eu].writeback_cycles[first_write] + 2) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d: request %0d granted in %0d, its register's writeback accepted in %0d",
+                                                    eu, pair, serial[eu] + 1, granted,
+                                                    agent[eu].writeback_cycles[first_write]));
+        end else if (reader_accept >= granted || agent[eu].writeback_cycles[bank_write] != granted) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d not set up: read accepted in %0d, writeback of bank 3 in %0d, grant in %0d",
+                                                    eu, pair, reader_accept, agent[eu].writeback_cycles[bank_write],
+                                                    granted));
+        end else if (reader_grant != granted + 2) begin
+          grf_ref_model_pkg::report_error($sformatf("eu%0d: reserved write part %0d: thread %0d's read of bank 3 granted in %0d, expected %0d, while thread %0d's reader waits on its source",
+                                                    eu, pair, younger, reader_grant, granted + 2, older));
+        end
+      end
+    end
+    for (int eu = 0; eu < EUS; eu++) begin
+      agent[eu].keep_grants = 1'b0;
+      agent[eu].kind = grf_tb_pkg::GENERATE_NONE;
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_banks();
     generator_t settings;
     settings = grf_tb_pkg::default_generator();
@@ -1611,6 +1726,7 @@ module bergamot_grf_tb;
     for (int part = 0; part < 3; part++) begin
       late_wait_part(part);
     end
+    reserved_write_part();
     check_idle();
   endtask
 
@@ -2898,6 +3014,157 @@ module bergamot_grf_tb;
     stop_traffic();
   endtask
 
+  // reads of one register of the bank in each cycle, by the given threads in turn
+  task automatic plan_stream(int eu, int bank, int first_thread, int threads, int count);
+    for (int position = 0; position < count; position++) begin
+      request_t read;
+      read = '{default: 0};
+      read.grant_cycle = -1;
+      read.thread = 2'(first_thread + position % threads);
+      read.src0 = 8'(8 * (position % 4) + bank);
+      read.src0_en = 1'b1;
+      agent[eu].plan.push_back(read);
+    end
+    agent[eu].kind = grf_tb_pkg::GENERATE_PLAN;
+  endtask
+
+  // six held returns to the bank fill the return buffer while the bank is read, the last of them to
+  // thread 1's register 40 + bank
+  task automatic return_buffer_fill(int eu, int bank);
+    int start;
+    fabric.hold = 1'b1;
+    for (int position = 0; position < grf_ref_model_pkg::RETURN_CREDITS; position++) begin
+      request_t load;
+      load = '{default: 0};
+      load.grant_cycle = -1;
+      load.thread = 2'(position % 4);
+      load.dst = 8'(8 * (4 + position / 4) + bank);
+      load.dst_en = 1'b1;
+      load.send = 1'b1;
+      agent[eu].plan.push_back(load);
+    end
+    plan_stream(eu, bank, 0, 4, 60);
+    start = cycle;
+    while (agent[eu].tags_outstanding.size() < grf_ref_model_pkg::RETURN_CREDITS) begin
+      @(inputs_driven);
+      if (cycle - start > 200) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the return buffer fill not granted", eu));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+    fabric.hold = 1'b0;
+    while (agent[eu].plan.size() > 0) begin
+      @(inputs_driven);
+    end
+    stop_traffic();
+  endtask
+
+  // a return to another bank reaches a full return buffer while two writebacks to the read bank wait in
+  // the write buffer. the second of them goes to the given thread's register 40 + bank, which does not
+  // concern the return, so it must not change when the return is written. the delay is from the return's
+  // acceptance to the grant of a request that rewrites its register.
+  task automatic return_beside_entries(int eu, int bank, int entry_thread, output int delay);
+    int other_bank;
+    int serial;
+    int start;
+    int release_cycle;
+    int index;
+    int returned [6];
+    int entries [2];
+    other_bank = bank ^ 4;
+    delay = NEVER;
+    fabric.hold = 1'b1;
+    agent[eu].return_delay_min = 1;
+    agent[eu].return_delay_max = 1;
+    agent[eu].keep_grants = 1'b1;
+    agent[eu].grant_cycles.delete();
+    agent[eu].writeback_cycles.delete();
+
+    // five loads to the bank, one to the other bank, and the rewrite that waits for the last return
+    for (int position = 0; position < 6; position++) begin
+      request_t load;
+      load = '{default: 0};
+      load.grant_cycle = -1;
+      load.thread = 2'(1 + position % 3);
+      load.dst = 8'(8 * (6 + position / 3) + bank);
+      if (position == 5) begin
+        load.thread = 2'd0;
+        load.dst = 8'(40 + other_bank);
+      end
+      load.dst_en = 1'b1;
+      load.send = 1'b1;
+      agent[eu].plan.push_back(load);
+    end
+    begin
+      request_t rewrite;
+      rewrite = '{default: 0};
+      rewrite.grant_cycle = -1;
+      rewrite.dst = 8'(40 + other_bank);
+      rewrite.dst_en = 1'b1;
+      serial = agent[eu].serial + 6;
+      agent[eu].plan.push_back(rewrite);
+    end
+    plan_stream(eu, bank, 1, 3, 60);
+    start = cycle;
+    while (agent[eu].tags_outstanding.size() < 6) begin
+      @(inputs_driven);
+      if (cycle - start > 200) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the return beside the write entries not granted", eu));
+        finish_run();
+      end
+    end
+
+    // the returns are taken from the next cycle on, and the writebacks follow the first by 5 and 6 cycles
+    wait_cycles(4);
+    release_cycle = cycle + 1;
+    agent[eu].writebacks.push_back('{release_cycle + 5, 2'd3, 8'(40 + bank),
+                                     grf_ref_model_pkg::physical_index(1'b0, 2'd3, 8'(40 + bank)),
+                                     grf_ref_model_pkg::random_data(), 1'b1});
+    agent[eu].writebacks.push_back('{release_cycle + 6, 2'(entry_thread), 8'(40 + bank),
+                                     grf_ref_model_pkg::physical_index(1'b0, 2'(entry_thread), 8'(40 + bank)),
+                                     grf_ref_model_pkg::random_data(), 1'b1});
+    fabric.hold = 1'b0;
+    start = cycle;
+    while (!agent[eu].grant_cycles.exists(serial)) begin
+      @(inputs_driven);
+      if (cycle - start > 300) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: rewrite after the return beside the write entries not granted", eu));
+        finish_run();
+      end
+    end
+
+    // the returns in consecutive cycles and the writebacks as planned, or the case is not set up
+    for (int position = 0; position < 6; position++) begin
+      index = grf_ref_model_pkg::physical_index(1'b0, 2'(1 + position % 3), 8'(8 * (6 + position / 3) + bank));
+      if (position == 5) begin
+        index = grf_ref_model_pkg::physical_index(1'b0, 2'd0, 8'(40 + other_bank));
+      end
+      returned[position] = agent[eu].send_dst_until[index] - 64;
+    end
+    entries[0] = grf_ref_model_pkg::physical_index(1'b0, 2'd3, 8'(40 + bank));
+    entries[1] = grf_ref_model_pkg::physical_index(1'b0, 2'(entry_thread), 8'(40 + bank));
+    for (int entry = 0; entry < 2; entry++) begin
+      entries[entry] = agent[eu].writeback_cycles.exists(entries[entry]) ? agent[eu].writeback_cycles[entries[entry]] : NEVER;
+    end
+    for (int position = 0; position < 6; position++) begin
+      if (returned[position] != release_cycle + position) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: return %0d beside the write entries accepted in %0d, expected %0d",
+                                                  eu, position, returned[position], release_cycle + position));
+      end
+    end
+    if (entries[0] != release_cycle + 5 || entries[1] != release_cycle + 6) begin
+      grf_ref_model_pkg::report_error($sformatf("eu%0d: writebacks beside the return accepted in %0d and %0d, expected %0d and %0d",
+                                                eu, entries[0], entries[1], release_cycle + 5, release_cycle + 6));
+    end
+    delay = agent[eu].grant_cycles[serial] - returned[5];
+    agent[eu].keep_grants = 1'b0;
+    while (agent[eu].plan.size() > 0) begin
+      @(inputs_driven);
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_drain();
     int largest;
     stall_limit = 150;
@@ -2981,6 +3248,24 @@ module bergamot_grf_tb;
     for (int eu = 0; eu < EUS; eu++) begin
       full_buffers_clash(eu, 1 + 5 * (eu % 2));
       full_buffers_clash(eu, (4 + 3 * eu) % 8);
+    end
+    check_idle();
+
+    // the register of a waiting write-buffer entry has no bearing on a return to another register
+    for (int eu = 0; eu < EUS; eu++) begin
+      int bank;
+      int delays [2];
+      bank = (2 + 3 * eu) % 8;
+      for (int pass = 0; pass < 2; pass++) begin
+        return_buffer_fill(eu, bank);
+        return_beside_entries(eu, bank, 1 + pass, delays[pass]);
+      end
+      $display("return beside write entries eu%0d: rewrite granted %0d and %0d cycles after the return",
+               eu, delays[0], delays[1]);
+      if (delays[0] != delays[1]) begin
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: return to bank %0d cleared its register %0d cycles after acceptance beside a write entry of thread 1's register %0d, %0d beside thread 2's",
+                                                  eu, bank ^ 4, delays[0], 40 + bank, delays[1]));
+      end
     end
     check_idle();
   endtask
