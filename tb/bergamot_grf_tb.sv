@@ -1186,6 +1186,14 @@ module bergamot_grf_tb;
     wait_cycles(2);
   endtask
 
+  task automatic release_kept_grants();
+    for (int eu = 0; eu < EUS; eu++) begin
+      agent[eu].keep_grants = 1'b0;
+      agent[eu].kind = grf_tb_pkg::GENERATE_NONE;
+    end
+    stop_traffic();
+  endtask
+
   // thread t writes r and then reads or rewrites r in the next cycle, and another thread offers an
   // independent read in the cycle after. the dependent request must wait for the writeback while the other
   // thread's request goes at once.
@@ -1275,11 +1283,7 @@ module bergamot_grf_tb;
         end
       end
     end
-    for (int eu = 0; eu < EUS; eu++) begin
-      agent[eu].keep_grants = 1'b0;
-      agent[eu].kind = grf_tb_pkg::GENERATE_NONE;
-    end
-    stop_traffic();
+    release_kept_grants();
   endtask
 
   task automatic run_dependent();
@@ -1693,11 +1697,7 @@ module bergamot_grf_tb;
         end
       end
     end
-    for (int eu = 0; eu < EUS; eu++) begin
-      agent[eu].keep_grants = 1'b0;
-      agent[eu].kind = grf_tb_pkg::GENERATE_NONE;
-    end
-    stop_traffic();
+    release_kept_grants();
   endtask
 
   task automatic run_banks();
@@ -2966,11 +2966,8 @@ module bergamot_grf_tb;
     stop_traffic();
   endtask
 
-  // one EU alone, so that its returns come one a cycle and fill every entry of its return buffer, while
-  // every request reads the bank and three write-buffer entries of the bank wait too. each drain cycle
-  // then writes the oldest return, and the entries must wait until the returns are gone.
-  task automatic full_buffers_clash(int eu, int bank);
-    int start;
+  // loads to the bank held at the fabric, one for each return credit
+  task automatic plan_held_loads(int eu, int bank);
     fabric.hold = 1'b1;
     for (int position = 0; position < grf_ref_model_pkg::RETURN_CREDITS; position++) begin
       request_t load;
@@ -2982,15 +2979,27 @@ module bergamot_grf_tb;
       load.send = 1'b1;
       agent[eu].plan.push_back(load);
     end
-    plan_bank_reads(eu, bank);
+  endtask
+
+  task automatic wait_loads_granted(int eu, string what);
+    int start;
     start = cycle;
     while (agent[eu].tags_outstanding.size() < grf_ref_model_pkg::RETURN_CREDITS) begin
       @(inputs_driven);
       if (cycle - start > 200) begin
-        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the full buffers not granted", eu));
+        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the %s not granted", eu, what));
         finish_run();
       end
     end
+  endtask
+
+  // one EU alone, so that its returns come one a cycle and fill every entry of its return buffer, while
+  // every request reads the bank and three write-buffer entries of the bank wait too. each drain cycle
+  // then writes the oldest return, and the entries must wait until the returns are gone.
+  task automatic full_buffers_clash(int eu, int bank);
+    plan_held_loads(eu, bank);
+    plan_bank_reads(eu, bank);
+    wait_loads_granted(eu, "full buffers");
 
     // three entries go in as the returns are let go, so that no drain comes before the returns are in
     wait_cycles(6);
@@ -3031,27 +3040,9 @@ module bergamot_grf_tb;
   // six held returns to the bank fill the return buffer while the bank is read, the last of them to
   // thread 1's register 40 + bank
   task automatic return_buffer_fill(int eu, int bank);
-    int start;
-    fabric.hold = 1'b1;
-    for (int position = 0; position < grf_ref_model_pkg::RETURN_CREDITS; position++) begin
-      request_t load;
-      load = '{default: 0};
-      load.grant_cycle = -1;
-      load.thread = 2'(position % 4);
-      load.dst = 8'(8 * (4 + position / 4) + bank);
-      load.dst_en = 1'b1;
-      load.send = 1'b1;
-      agent[eu].plan.push_back(load);
-    end
+    plan_held_loads(eu, bank);
     plan_stream(eu, bank, 0, 4, 60);
-    start = cycle;
-    while (agent[eu].tags_outstanding.size() < grf_ref_model_pkg::RETURN_CREDITS) begin
-      @(inputs_driven);
-      if (cycle - start > 200) begin
-        grf_ref_model_pkg::report_error($sformatf("eu%0d: loads before the return buffer fill not granted", eu));
-        finish_run();
-      end
-    end
+    wait_loads_granted(eu, "return buffer fill");
     wait_cycles(4);
     fabric.hold = 1'b0;
     while (agent[eu].plan.size() > 0) begin
