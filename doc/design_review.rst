@@ -498,5 +498,6 @@ column gives the state of the cover at the commit that last changed this table.
        model
      - open: the late-wait parts fail on the check stage of ``3904940`` and
        pass on ``3b5e8d0``, and sign-off's function checks pass at both
-       levels (``7c46b6f``). The new RTL is not yet laid out and signed off
-       (run p27)
+       levels (``7c46b6f``). The new RTL is not yet signed off: its partition
+       routes with no violation and setup margin, and its repair stage does
+       not converge on the clock (runs p27 to p29)

@@ -1170,6 +1170,28 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      -
      - 38,765 after synthesis
      - not measured
+   * - p28
+     - ``grf_partition``
+     - ``e9c0f67``, ``43c924b``, ``6870306``
+     - ``make signoff`` from an empty build folder at ``318f020``'s RTL: routed with no violation (setup +14.1, hold -7.8 ps), repair stage on the placement source without RSZ-0074, port registers moved onto crowded leaves, stopped in round 4 for not converging
+     - +21.8
+     - 0
+     - -29.5
+     - 0
+     - 0
+     - 38,765 after synthesis, 47,955 at the repair stage
+     - not measured
+   * - p29
+     - ``grf_partition``
+     - ``e4699be``
+     - p28's folder from the tree, a leaf taking port registers up to 16: repair rounds 1 and 2 at hold -3.8 and +5.6 ps with the port registers up to +50.3 and +58.3 ps, rounds 3 and 4 worse, stopped in round 5
+     - +7.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 38,765 after synthesis
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). Its figures come from the whole runs of p26 and p26kit in ``make
@@ -1184,4 +1206,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps.

@@ -703,3 +703,156 @@ partition was routed.
 .. figure:: pictures/grf_partition_p27_routed.png
 
    Run p27 after routing, before the repair stage (variant base).
+
+Run p28: the partition at ``318f020``, the repair stage on the placement source
+--------------------------------------------------------------------------------
+
+``make signoff THREADS=12`` started at 04:48 on 2026-12-24 in a fresh clone
+of ``e9c0f67`` with an empty build folder and was ended at 05:33 in the
+partition's global route. In the same folder ``make partition-final
+THREADS=12`` at ``43c924b`` went on from the global route at 05:52 (the
+stages before it were up to date by their content stamps), and the routed
+partition was written at 06:48. The global route's repair took setup from
+-9.0 to +2.4 ps, the detailed route left no violation, and the repair stage's
+first report on the routed parasitics read setup +14.1 ps and hold -7.8 ps.
+The grant path into ``u_send_tag_queue.available``, which had bound p27, was
+no longer among the twelve worst endpoints (the worst was
+``u_issue_queue.issue_ready[2]`` at +14.1 ps).
+
+On a database whose nets all have wires, OpenROAD 26Q2's ``repair_timing``
+sets the parasitics source to detailed routing, and its buffering moves then
+build trees from the incremental global routes. In p27's second and third
+rounds those routes missed pins after the round before (129 and 63 RSZ-0075
+warnings, then RSZ-0074). From ``6870306`` the stage keeps the placement
+source for the call, so that repair builds Steiner trees while timing stays
+on the routed SPEF, and the fallback to placement estimates is gone. On
+p27's round-3 database setup repair then ran its passes to the end without
+either message. ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at
+``6870306`` went on in the same folder at 06:49, into the repair stage.
+Each round's report after its new routes (FLW-0550, FLW-0588):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup
+     - Hold
+     - Port registers from the mean
+     - Registers moved to other leaves
+     - Hold buffers
+     - Nets routed again
+   * - 1
+     - +20.1 ps
+     - -15.3 ps
+     - -25.9 to +57.6 ps
+     - 97
+     - 92
+     - 968
+   * - 2
+     - +8.0 ps
+     - -16.3 ps
+     - -38.2 to +52.3 ps
+     - 147
+     - 187
+     - 1,742
+   * - 3
+     - +21.8 ps
+     - -29.5 ps
+     - -37.1 to +76.5 ps
+     - 116
+     - 58
+     - 830, the first attempt stopped on DRT-1231
+
+The round figures did not converge, and the run was stopped in round 4 at
+08:01. Hold failed on scan inputs of the west edge's operand registers
+(``u_read_crossbar.operand_a[28]`` SI at -16.3 ps after round 2). On the
+routed database before the repair stage (SS, OpenSTA, its own SPEF) those
+registers were clocked at 466 ps against a mean of about 398 ps, behind
+``clkbuf_leaf_3_clk_regs``::
+
+     97   60.3  109.5   71.6  441.5 ^ clkbuf_leaf_3_clk_regs/Y (BUFx8_ASAP7_75t_L)
+               120.6   19.2  460.7 ^ u_read_crossbar.operand_a[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree's leaves hold 10 to 14 registers. The tree stage had moved 87 late
+operand registers onto that leaf, since ``pull_port_registers`` judged every
+move by the leaf's arrival before any move, and the repair stage's rounds
+then moved 177, 73 and 63 registers onto three other leaves in the same way.
+From ``e4699be`` a leaf takes moved registers only while it holds fewer
+than 16, and the tree stage reports the port registers' spread.
+
+Run p29: the leaf capacity, from the tree on
+--------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at ``e4699be`` went on in
+p28's folder at 08:02. The capacity changes a script of the tree stage, so
+the partition was made again from the tree; synthesis, floorplan and
+placement were up to date. The tree stage moved 105 port registers, at most
+6 onto one leaf, left 78 where no leaf within 30 um had room, and read the
+port registers from -33.6 to +48.6 ps around their mean with placement
+parasitics. Setup after the tree was -26.8 ps, as in p28. The global
+route's repair ended at +6.5 ps, and the detailed route left no violation.
+
+The repair stage, each round's report after its new routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup
+     - Hold
+     - Port registers from the mean
+     - Registers moved to other leaves
+     - Hold buffers
+   * - routed, before the stage
+     - +16.5 ps
+     - -11.0 ps
+     - not read
+     -
+     -
+   * - 1
+     - +19.2 ps
+     - -3.8 ps
+     - -27.0 to +50.3 ps
+     - 14
+     - 337
+   * - 2
+     - +7.2 ps
+     - +5.6 ps
+     - -32.5 to +58.3 ps
+     - 65
+     - 376
+   * - 3
+     - +12.0 ps
+     - -17.5 ps
+     - -32.3 to +86.2 ps
+     - 13
+     - 130
+   * - 4
+     - +4.1 ps
+     - -45.7 ps
+     - -32.6 to +114.9 ps
+     - 42
+     - 74
+
+Rounds 1 and 2 were better than p28's, and round 2 met the stage's hold
+bar. The west edge's operand registers stayed about 45 ps after the mean
+(``u_read_crossbar.operand_a[15]`` at 441.7 ps against 395.8 ps in round 1),
+since no leaf within reach had room. The later rounds lost ground. In round 3
+the delay buffers of three write-buffer entries' gated branches were taken
+out, and those entries moved from about 397 to 376 ps, which drew the mean
+down. Rounds 3 and 4 also split four late leaves and sized up others
+already at BUFx16f, while the lateness of those registers comes from the
+branch above their leaves. The run was stopped in round 5 at 10:27. The
+partition has no repaired database that meets the stage's bars, and nothing
+after the repair stage ran: the partition's views, its sign-off and kit
+update, the top and the project's checks.
+
+What is left for the partition's clock: the west edge's operand registers
+need an earlier branch from the tree, not moves at the leaves, and the
+repair stage's clock steps must keep a round's gains (no step that moves
+the mean or splits a leaf whose lateness lies above it).
+
+.. figure:: pictures/grf_partition_p29_routed.png
+
+   Run p29 after routing, before the repair stage (variant base), from the
+   flow's final report.

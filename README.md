@@ -15,25 +15,29 @@ SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 ## Status
 
 The design at this commit is not signed off. The RTL changed at `3b5e8d0`
-(the check stage's rule against a late-read wait, see RTL freeze), and its
-first layout run, p27 (`make signoff` from an empty build folder on
-2026-12-24, runs/release.rst), was stopped in the partition's repair stage,
-which did not converge: setup at SS was -9.3, -6.2 and -15.2 ps after
-rounds 1 to 3, the worst path running through the grant into the send tag
-queue's `available` register. `318f020` takes the age compare out of the
-new hold, which leaves the grants as they were and took the worst setup
-slack after the tree from -50.8 ps (p27) to -26.8 ps (trial, and `make
-signoff` at `e9c0f67` through the tree); the next layout run starts from it. The top, the kit update and every
-sign-off run of the new RTL have not run. The function checks of the new
-RTL pass: sign-off's lock, design, bench, mutant and coverage checks at both
-levels (CI on a clean clone of `8eac944` passed in 24 minutes beside a
-layout run), the twelve bench runs, and both protocol models with their
-seeded faults. The top's mutant 25 (an age bit of the reserved-candidate
-pick stuck at 1) is now caught by the `banks` run's reserved-candidate part,
-and the partition's control mutant 102 (a same-register compare of the write
-arbiter) by the `drain` run's return beside write-buffer entries. Sign-off's
-mutant checks at `0c262bf` caught every mutant at both levels, and `make
-bench` passed there. The rest of CI has not run on those two bench commits.
+(the check stage's rule against a late-read wait, see RTL freeze) and is
+frozen at `318f020`. Its partition routes with no violation and meets setup
+with margin (+14.1 ps at SS before the repair stage in p28, +16.5 ps in p29,
+where p27 on `3b5e8d0` read -3.6 ps), but the partition's repair stage does
+not converge on its clock. The routed tree clocks the west edge's operand
+registers about 45 to 68 ps after the port registers' mean, and the stage's
+clock steps at the leaves make the spread worse from round to round (p29:
++50.3, +58.3, +86.2 and +114.9 ps after rounds 1 to 4, hold +5.6 ps after
+round 2 and -45.7 ps after round 4; runs/release.rst, runs p28 and p29).
+The partition's views, its sign-off and kit update, the whole top and the
+project's checks on the new RTL have not run. On OpenROAD 26Q2, timing
+repair on the routed parasitics no longer stops on RSZ-0074 (`6870306`).
+
+The function checks of the new RTL pass: sign-off's lock, design, bench,
+mutant and coverage checks at both levels, the twelve bench runs, and both
+protocol models with their seeded faults. The top's mutant 25 (an age bit
+of the reserved-candidate pick stuck at 1) is caught by the `banks` run's
+reserved-candidate part, and the partition's control mutant 102 (a
+same-register compare of the write arbiter) by the `drain` run's return
+beside write-buffer entries, so that sign-off's mutant checks at `0c262bf`
+caught every mutant at both levels.
+CI (`.ci/run` with an empty HOME on a clean clone) passed at `e6afcf6`
+in 16 minutes.
 
 The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
 the figures below from `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
@@ -89,17 +93,12 @@ run is in the table of runs/index.rst. Each row still open stands in
 
 Open, by class:
 
-- The new RTL (`3b5e8d0`) through layout and sign-off at both levels, with
+- The new RTL (`318f020`) through layout and sign-off at both levels, with
   its kit update and the project's checks, by `make signoff` from an empty
-  build folder; then release 1.0. Its partition missed setup in the repair
-  stage on the grant path into the send tag queue (run p27).
-- The partition's repair stage on OpenROAD 26Q2: from its second round on,
-  timing repair on the routed parasitics stops on RSZ-0074, a global route
-  that misses pins of its net. The stage then repairs again on placement
-  estimates (`7c46b6f`), which in p27 added 2,502 cells in round 2 and lost
-  9 ps of setup in round 3, so that is no mend. The detailed routes of
-  rounds 1 and 2 each stopped on DRT-1231 before the recipe's next attempt
-  routed.
+  build folder; then release 1.0. Its partition's repair stage does not
+  converge (runs p28 and p29): the west edge's operand registers need an
+  earlier branch from the tree rather than moves at the leaves, and the
+  stage's clock steps must keep a round's gains.
 - Setup at SS is +8.8 ps at the top and +8.6 ps after its kit update, where
   the plan keeps 30 ps for the kit update; the binding paths are EU inputs
   into the partitions, whose derated views ask up to 272 ps of hold at the
