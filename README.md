@@ -36,7 +36,7 @@ reserved-candidate part, and the partition's control mutant 102 (a
 same-register compare of the write arbiter) by the `drain` run's return
 beside write-buffer entries, so that sign-off's mutant checks at `0c262bf`
 caught every mutant at both levels.
-CI (`.ci/run` with an empty HOME on a clean clone) passed at `e6afcf6`
+CI (`.ci/run` with an empty HOME on a clean clone) passed at `978ab35`
 in 16 minutes.
 
 The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
