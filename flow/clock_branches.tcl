@@ -278,3 +278,226 @@ proc delay_capture_registers {margin step rounds {spef ""}} {
   }
   return $total
 }
+
+# late branches of port registers
+# The builder feeds its leaves from trunk nets that can reach across a corner
+# of the partition. In p29's tree, a repeater on one such net fed 18 leaves
+# over 70 um, and the leaves at the far corner began 48 ps after it: their
+# operand registers were clocked 45 to 50 ps after the port registers' mean at
+# the slow corner and stayed so through every round of the repair stage, which
+# works at the leaves. Leaves that hold port registers more than window ps
+# late are grouped by the trunk net that feeds them, and each group moves to a
+# new buffer at the group's centre, the size of the trunk's driver. Two feeds
+# are tried: the driver's own input, which puts the group at the driver's
+# level, and the clock net of the same gate or none whose pins, counted with
+# 0.3 ps for each um to the centre and 25 ps for the new buffer, would start
+# the group's leaves nearest the arrival that brings its latest port register
+# to 10 ps after the mean. A new load on a feed delays the registers below it
+# too, so the feed is kept that leaves the least sum of all the port
+# registers' distances past the window, without taking the group's earliest
+# more than window ps early; a group that neither feed takes 5 ps off that
+# sum is left as it was.
+proc split_late_port_branches {pins window} {
+  set block [ord::get_db_block]
+  set mean [clock_arrival $pins]
+  set trunks {}
+  set group_pins {}
+  foreach pin $pins {
+    set leaf_driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [$leaf_driver getInst]
+    dict lappend group_pins [$leaf getName] $pin
+    set arrival [pin_arrival $pin]
+    if {$arrival eq "" || $arrival - $mean <= $window} {
+      continue
+    }
+    set trunk [[$leaf findITerm A] getNet]
+    if {$trunk eq "NULL" || [$trunk getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict set trunks [$trunk getName] [$leaf getName] $leaf
+  }
+
+  set split 0
+  dict for {trunk_name leaves} $trunks {
+    set trunk [$block findNet $trunk_name]
+    set driver [[$trunk getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 977 "$trunk_name: driven by [$driver getName], not a buffer; leaves [dict keys $leaves] left as they are"
+      continue
+    }
+    sta::worst_slack -max
+    set watched {}
+    set sum_x 0
+    set sum_y 0
+    set start 0.0
+    dict for {name leaf} $leaves {
+      lappend watched {*}[dict get $group_pins $name]
+      lassign [$leaf getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set start [expr {$start + [pin_arrival [get_pins [$leaf getName]/A]]}]
+    }
+    set count [dict size $leaves]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set start [expr {$start / $count}]
+    lassign [pin_range $watched] early late
+    set before_early [expr {$early - $mean}]
+    set before_late [expr {$late - $mean}]
+    lassign [window_excess $pins $mean $window] before_excess
+    set feeds [list [[$driver findITerm A] getNet]]
+    # a new buffer's own delay, about 25 ps, comes after the feed's start
+    set target [expr {$start - ($before_late - 10) - 25}]
+    set nearby [early_clock_net [clock_domain $trunk] $centre_x $centre_y $target [list $trunk]]
+    if {$nearby ne ""} {
+      lassign $nearby net cost
+      if {$cost + 25 < $start - 10 && $net ne [lindex $feeds 0]} {
+        lappend feeds $net
+      }
+    }
+
+    set base [string map {\\ "" . _ [ _ ] _} $trunk_name]
+    set copy [odb::dbInst_create $block [$driver getMaster] ${base}_port_branch]
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${base}_port_branch_net]
+    $branch setSigType CLOCK
+    [$copy findITerm Y] connect $branch
+    dict for {name leaf} $leaves {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $branch
+    }
+    set best ""
+    set best_excess [expr {$before_excess - 5}]
+    foreach feed $feeds {
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $feed
+      estimate_parasitics -placement
+      lassign [pin_range $watched] early late
+      set early [expr {$early - $mean}]
+      set late [expr {$late - $mean}]
+      lassign [window_excess $pins $mean $window] excess
+      utl::info FLW 978 "$trunk_name: [llength $watched] port registers below leaves [dict keys $leaves] from [format %.1f $before_early] to [format %.1f $before_late] ps, fed from [$feed getName] [format %.1f $early] to [format %.1f $late] ps; the port registers' excess over the window [format %.1f $excess] ps, before [format %.1f $before_excess] ps"
+      if {$excess < $best_excess && $early >= -$window} {
+        set best $feed
+        set best_excess $excess
+      }
+    }
+    if {$best eq ""} {
+      dict for {name leaf} $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $trunk
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $branch
+      estimate_parasitics -placement
+      utl::warn FLW 977 "$trunk_name: no feed takes 5 ps off the port registers' excess for leaves [dict keys $leaves], left as they are"
+      continue
+    }
+    if {$best ne [lindex $feeds end]} {
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $best
+      estimate_parasitics -placement
+    }
+    utl::info FLW 979 "$trunk_name: leaves [dict keys $leaves] move to [$copy getName], fed from [$best getName]"
+    incr split
+  }
+  return $split
+}
+
+# the clock gate above a clock net, through its buffers, or "" for none
+proc clock_domain {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# the clock net of a domain whose driver or sink pins, counted with 0.3 ps for
+# each um to a point, start a new branch there nearest a target arrival; the
+# net and that start in ps
+proc early_clock_net {domain x y target exclude} {
+  set block [ord::get_db_block]
+  set per_dbu [expr {0.3 / [$block getDbUnitsPerMicron]}]
+  set skip {}
+  foreach net $exclude {
+    dict set skip [$net getName] 1
+  }
+  set best ""
+  set best_cost 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $skip [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [clock_domain $net] ne $domain} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set arrival [pin_arrival $pin]
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set cost [expr {$arrival + $per_dbu * (abs($pin_x - $x) + abs($pin_y - $y))}]
+      if {$best eq "" || abs($cost - $target) < abs($best_cost - $target)} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [list $best $best_cost]
+}
+
+# register clock pins against a window round a mean arrival: the sum of
+# their distances past the window, in ps, and how many lie past it
+proc window_excess {pins mean window} {
+  sta::worst_slack -max
+  set excess 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    if {$arrival ne "" && abs($arrival - $mean) > $window} {
+      set excess [expr {$excess + abs($arrival - $mean) - $window}]
+      incr count
+    }
+  }
+  return [list $excess $count]
+}
+
+# earliest and latest clock arrival of some register clock pins, in ps
+proc pin_range {pins} {
+  sta::worst_slack -max
+  set early ""
+  set late ""
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+    if {$late eq "" || $arrival > $late} {
+      set late $arrival
+    }
+  }
+  return [list $early $late]
+}

@@ -114,7 +114,8 @@ check-floorplan-partition:
 # registers 66.7 ps late at SS. Each round repairs them on the last routes'
 # parasitics. A round that leaves hold and the port registers' spread as
 # the round before ends the loop: p25's third and fourth rounds both left
-# hold at +4.5 ps on an endpoint that hold repair did not change.
+# hold at +4.5 ps on an endpoint that hold repair did not change. Only the
+# first round changes the tree's arrivals (ECO_ROUND).
 PARTITION_BASE = $(PARTITION_WORK)/results/asap7/grf_partition/base
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/grf_partition/eco
 PARTITION_ECO_STAMP = $(PARTITION_ECO)/eco.$(shell cat flow/grf_partition/eco.tcl flow/route_repair.tcl flow/route_procs.tcl flow/clock_branches.tcl flow/vt_swap.tcl | sha1sum | cut -c1-16)
@@ -127,7 +128,7 @@ $(PARTITION_ECO_STAMP): $(PARTITION_BASE)/6_1_fill.odb
 	cp $(PARTITION_WORK)/reports/asap7/grf_partition/base/5_route_drc.rpt $(PARTITION_ECO)/
 	for round in 1 2 3 4 5 6; do \
 	  log=$(PARTITION_WORK)/logs/asap7/grf_partition/eco/6_0_eco_$$round.log; \
-	  $(PARTITION_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  $(PARTITION_ORFS) FLOW_VARIANT=eco ECO_ROUND=$$round run RUN_SCRIPT=flow/grf_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
 	  cp $(PARTITION_WORK)/reports/asap7/grf_partition/eco/6_0_eco_drc.rpt $(PARTITION_ECO)/5_route_drc.rpt; \
 	  grep -q 'FLW-0588\] repaired: port-register clock from' $$log || { echo "no port-register report in $$log"; exit 1; }; \
 	  grep -q 'FLW-0550\] repaired: setup WNS' $$log || { echo "no repaired timing report in $$log"; exit 1; }; \

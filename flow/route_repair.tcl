@@ -51,25 +51,42 @@ global_route -start_incremental
 # size, in up to three passes. Logic cells
 # on paths with less than the stage's 30 ps setup margin then move to SLVT, up
 # to 33% of the cells (the limit is 35%), ahead of repair.
+# The tree's arrivals change only in the stage's first round; later rounds
+# repair clock slew and data paths on the tree as the first round left it. In
+# p29 every round moved the clock again on parasitics that a new route then
+# changed: taking delay buffers off three gated branches in round 2 drew the
+# port registers' mean 5 ps earlier, leaf splits in round 3 added their own
+# wires, and the latest port register went from 50.3 to 58.3, 86.2 and 114.9
+# ps after the mean while hold, repaired each round against a moved tree, went
+# from -3.8 to -45.7 ps. A level's recipe names the round in ECO_ROUND; with
+# none named, as on the top, every round is a first round.
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 set port_pins [port_register_pins]
-balance_gated_branches 15 $port_pins
-set moved [move_trunk_registers]
-utl::info FLW 583 "$moved registers moved from trunks to leaves"
-# A moved clock pin leaves its nets flagged for a new estimate, and the next
-# timing query stopped the top's stage (EST-0104, run t31), so the estimate is
-# made again and the routed parasitics read over it.
-if {$moved} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_routed.spef
-  }
+set round 1
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+  set round $::env(ECO_ROUND)
 }
-utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
-utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
-utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
-refresh_split_parasitics
+if {$round == 1} {
+  balance_gated_branches 15 $port_pins
+  set moved [move_trunk_registers]
+  utl::info FLW 583 "$moved registers moved from trunks to leaves"
+  # A moved clock pin leaves its nets flagged for a new estimate, and the next
+  # timing query stopped the top's stage (EST-0104, run t31), so the estimate
+  # is made again and the routed parasitics read over it.
+  if {$moved} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_routed.spef
+    }
+  }
+  utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
+  utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
+  utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
+  refresh_split_parasitics
+} else {
+  utl::info FLW 975 "round $round: the tree's branches, leaves and register clocks stay as the first round left them"
+}
 if {[info procs ::level_repair_steps] ne ""} {
   ::level_repair_steps
   refresh_split_parasitics
@@ -78,7 +95,9 @@ foreach pass {1 2 3} {
   repair_clock_slew 60
   refresh_split_parasitics
 }
-utl::info FLW 557 "[delay_capture_registers 30 25 3 $::env(OBJECTS_DIR)/6_0_routed.spef] registers clocked later"
+if {$round == 1} {
+  utl::info FLW 557 "[delay_capture_registers 30 25 3 $::env(OBJECTS_DIR)/6_0_routed.spef] registers clocked later"
+}
 swap_to_slvt 30 33
 
 # The swaps leave the nets around them flagged for a new estimate, which stops

@@ -139,6 +139,11 @@ foreach gate $gates {
 set port_pins [port_register_pins]
 set moved [pull_port_registers $port_pins 35 30]
 estimate_parasitics -placement
+# Leaves still holding port registers more than 35 ps late move to a branch of
+# their own, fed earlier: in p29 the leaves of 78 registers had no leaf nearer
+# the mean within reach, and the operand registers at the partition's south-west
+# corner were clocked 45 ps after the mean after routing.
+utl::info FLW 976 "[split_late_port_branches $port_pins 35] groups of late port-register leaves on branches of their own"
 lassign [port_register_spread $port_pins] mean early late
 utl::info FLW 523 "port registers: [llength $port_pins], $moved moved, clock from [format %.1f $early] to [format %.1f $late] ps around the mean of [format %.1f $mean] ps"
 
