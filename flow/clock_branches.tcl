@@ -287,18 +287,19 @@ proc delay_capture_registers {margin step rounds {spef ""}} {
 # the slow corner and stayed so through every round of the repair stage, which
 # works at the leaves. Leaves that hold port registers more than window ps
 # late are grouped by the trunk net that feeds them, and each group moves to a
-# new buffer at the group's centre, the size of the trunk's driver. Two feeds
-# are tried: the driver's own input, which puts the group at the driver's
-# level, and the clock net of the same gate or none whose pins, counted with
-# 0.3 ps for each um to the centre and 25 ps for the new buffer, would start
-# the group's leaves nearest the arrival that brings its latest port register
-# to 10 ps after the mean. A new load on a feed delays the registers below it
-# too, so the feed is kept that leaves the least sum of all the port
-# registers' distances past the window, without taking the group's earliest
-# more than window ps early; a group that neither feed takes 5 ps off that
-# sum is left as it was.
+# new buffer at the group's centre, the size of the trunk's driver. Three
+# feeds are tried: the driver's own input, which puts the group at the
+# driver's level, and the two clock nets of the same gate or none, with at
+# most 400 registers below them, whose pins, counted with 0.3 ps for each um
+# to the centre and 25 ps for the new buffer, would start the group's leaves
+# nearest the arrival that brings its latest port register to 10 ps after the
+# mean. A new load on a feed delays the registers below it too, so the feed is
+# kept that leaves the least sum of all the port registers' distances past the
+# window, without taking the group's earliest more than window ps early; a
+# group that no feed takes 5 ps off that sum is left as it was.
 proc split_late_port_branches {pins window} {
   set block [ord::get_db_block]
+  array unset ::registers_below_count
   set mean [clock_arrival $pins]
   set trunks {}
   set group_pins {}
@@ -351,10 +352,9 @@ proc split_late_port_branches {pins window} {
     set feeds [list [[$driver findITerm A] getNet]]
     # a new buffer's own delay, about 25 ps, comes after the feed's start
     set target [expr {$start - ($before_late - 10) - 25}]
-    set nearby [early_clock_net [clock_domain $trunk] $centre_x $centre_y $target [list $trunk]]
-    if {$nearby ne ""} {
+    foreach nearby [early_clock_nets [clock_domain $trunk] $centre_x $centre_y $target [list $trunk [lindex $feeds 0]] 400 2] {
       lassign $nearby net cost
-      if {$cost + 25 < $start - 10 && $net ne [lindex $feeds 0]} {
+      if {$cost + 25 < $start - 10} {
         lappend feeds $net
       }
     }
@@ -423,26 +423,29 @@ proc clock_domain {net} {
   return ""
 }
 
-# the clock net of a domain whose driver or sink pins, counted with 0.3 ps for
-# each um to a point, start a new branch there nearest a target arrival; the
-# net and that start in ps
-proc early_clock_net {domain x y target exclude} {
+# clock nets of a domain whose driver or sink pins, counted with 0.3 ps for
+# each um to a point, start a new branch there nearest a target arrival, best
+# first, up to count of them: each as the net and that start in ps. Nets with
+# more than limit registers below them are passed over, since a new load
+# delays all of them.
+proc early_clock_nets {domain x y target exclude limit count} {
   set block [ord::get_db_block]
   set per_dbu [expr {0.3 / [$block getDbUnitsPerMicron]}]
   set skip {}
   foreach net $exclude {
     dict set skip [$net getName] 1
   }
-  set best ""
-  set best_cost 0.0
+  set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [dict exists $skip [$net getName]] || [$net getFirstOutput] eq "NULL"} {
       continue
     }
     set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]] || [clock_domain $net] ne $domain} {
+    if {![string match BUF* [[$driver getMaster] getName]] || [clock_domain $net] ne $domain
+        || [registers_below $net] > $limit} {
       continue
     }
+    set best ""
     foreach iterm [$net getITerms] {
       set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {$pin eq ""} {
@@ -454,16 +457,38 @@ proc early_clock_net {domain x y target exclude} {
       }
       lassign [[$iterm getInst] getLocation] pin_x pin_y
       set cost [expr {$arrival + $per_dbu * (abs($pin_x - $x) + abs($pin_y - $y))}]
-      if {$best eq "" || abs($cost - $target) < abs($best_cost - $target)} {
-        set best $net
-        set best_cost $cost
+      if {$best eq "" || abs($cost - $target) < abs($best - $target)} {
+        set best $cost
       }
     }
+    if {$best ne ""} {
+      lappend found [list $net $best [expr {abs($best - $target)}]]
+    }
   }
-  if {$best eq ""} {
-    return ""
+  set found [lsort -real -index 2 $found]
+  return [lmap entry [lrange $found 0 [expr {$count - 1}]] {lrange $entry 0 1}]
+}
+
+# registers below a clock net, through its buffers
+proc registers_below {net} {
+  if {[info exists ::registers_below_count([$net getName])]} {
+    return $::registers_below_count([$net getName])
   }
-  return [list $best $best_cost]
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      incr count [registers_below [$output getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr count
+    }
+  }
+  set ::registers_below_count([$net getName]) $count
+  return $count
 }
 
 # register clock pins against a window round a mean arrival: the sum of
