@@ -42,11 +42,11 @@ global_route -start_incremental
 # gated branches, clock slew and SLVT
 # Gated branches are balanced on the routed parasitics first, since the port
 # budgets and hold depend on them. Registers left on a trunk move to its
-# nearest leaf, gated branches of port registers lose or gain delay buffers
-# where that narrows their distance from the port registers' mean, port
-# registers more than 35 ps from their mean then move to a
-# leaf nearby, as after the tree, the leaves of those still over 38 ps late
-# are sized up, and clock drivers whose register pins are
+# nearest leaf. Then, for port registers past a window round their mean,
+# gated branches of port registers lose or gain delay buffers where that
+# narrows their distance from the mean, such registers move to a leaf nearby,
+# as after the tree, and the leaves of those still late are sized up. Clock
+# drivers whose register pins are
 # over 60 ps at the slow corner are sized up, or split when at their largest
 # size, in up to three passes. Logic cells
 # on paths with less than the stage's 30 ps setup margin then move to SLVT, up
@@ -63,6 +63,8 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 set port_pins [port_register_pins]
+lassign [port_register_spread $port_pins] mean early late
+utl::info FLW 588 "routed: port-register clock from [format %.1f $early] to [format %.1f $late] ps around the mean of [format %.1f $mean] ps"
 set round 1
 if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
   set round $::env(ECO_ROUND)
@@ -80,9 +82,15 @@ if {$round == 1} {
       read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_routed.spef
     }
   }
-  utl::info FLW 580 "[center_gated_port_registers $port_pins 38 $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
-  utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins 35 30] moved to leaves nearer their mean"
-  utl::info FLW 586 "[hurry_late_port_leaves $port_pins 38] leaf buffers of late port registers sized up"
+  # A level may set the windows of these steps (gated branches, moves,
+  # leaf sizes); they are 38, 35 and 38 ps unless it does.
+  lassign {38 35 38} center_window pull_window hurry_window
+  if {[info exists ::repair_port_windows]} {
+    lassign $::repair_port_windows center_window pull_window hurry_window
+  }
+  utl::info FLW 580 "[center_gated_port_registers $port_pins $center_window $::env(OBJECTS_DIR)/6_0_routed.spef] delay buffers changed on gated branches of port registers"
+  utl::info FLW 554 "port registers: [llength $port_pins], [pull_port_registers $port_pins $pull_window 30] moved to leaves nearer their mean"
+  utl::info FLW 586 "[hurry_late_port_leaves $port_pins $hurry_window] leaf buffers of late port registers sized up"
   refresh_split_parasitics
 } else {
   utl::info FLW 975 "round $round: the tree's branches, leaves and register clocks stay as the first round left them"
@@ -126,6 +134,8 @@ proc read_port_budgets {} {
 }
 read_port_budgets
 report_repair_state "balanced"
+lassign [port_register_spread $port_pins] mean early late
+utl::info FLW 588 "balanced: port-register clock from [format %.1f $early] to [format %.1f $late] ps around the mean of [format %.1f $mean] ps"
 
 # repair
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
