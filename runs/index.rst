@@ -1192,6 +1192,17 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 38,765 after synthesis
      - not measured
+   * - p30
+     - ``grf_partition``
+     - ``dfe8766``, ``31e9860``, ``5295698``
+     - p29's folder from synthesis: late port-register leaves on branches of their own in the tree stage (-34.7 to +44.2 ps), routed with no violation (setup +23.8, hold -14.7 ps), repair stage's clock steps past 43 ps only and in round 1 only: round 2 met the stage's bars with the port registers from -28.8 to +39.9 ps
+     - +20.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 38,765 after synthesis
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). Its figures come from the whole runs of p26 and p26kit in ``make
@@ -1206,4 +1217,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30 on the tree's late branches.

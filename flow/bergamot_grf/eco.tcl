@@ -398,7 +398,14 @@ proc level_repair_steps {} {
   refresh_split_parasitics
   utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers"
   utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted"
-  utl::info FLW 925 "[add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L] repeaters on nets led round a partition"
+  set repeaters [add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L]
+  utl::info FLW 925 "$repeaters repeaters on nets led round a partition"
+  # The repeaters' nets are flagged for a new estimate like those of a split
+  # clock net, and the next timing query stopped the stage when three
+  # repeaters went onto EU3's reset (EST-0104, t34's first round).
+  if {$repeaters} {
+    set ::clock_nets_split 1
+  }
 }
 
 rename reroute_partition_crossings reroute_partition_crossings_only
