@@ -856,3 +856,122 @@ the mean or splits a leaf whose lateness lies above it).
 
    Run p29 after routing, before the repair stage (variant base), from the
    flow's final report.
+
+Run p30: a branch of their own for late port-register leaves
+-------------------------------------------------------------
+
+The tree stage now ends with a step for leaves that still hold port
+registers more than 35 ps after the port registers' mean
+(``split_late_port_branches`` in flow/clock_branches.tcl, from ``dfe8766``
+and ``31e9860``). On p29's tree the latest of them were operand registers at
+the south-west corner: the builder's repeater ``wire20723`` fed 18 leaves
+over 70 um from (28, 62) um, and the corner's leaves began 48 ps after it.
+The step groups such leaves by the trunk net that feeds them and moves each
+group to a new buffer at its centre, fed from the trunk driver's input or
+from one of two clock nets with at most 400 registers below them that would
+start the group nearest its target. It keeps the feed that leaves the least
+sum of the port registers' distances past the window. The repair stage
+changes the tree only in its first round (ECO_ROUND), since p29's later
+rounds moved the clock on parasitics that each new route changed.
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran in p29's folder in a
+new clone. Synthesis, floorplan and placement were made again (the clone's
+files are newer than the folder's results, and the flow's stages go by
+date); the synthesized netlist has the same size as p29's, 38,765 cells.
+The first try, at ``dfe8766``, chose a level-3 net as the corner's early
+feed, whose new load took the port registers' excess past the window from
+688 to 1,692 ps, so the corner stayed at +47.6 ps; it was stopped in the
+tree stage. From ``31e9860`` the feeds are limited to nets with at most 400
+registers below them, and the tree stage, which ended at 16:17:
+
+- moved five groups of leaves (FLW-0978, FLW-0979): the corner's eight
+  leaves (54 port registers, +36.5 to +46.8 ps) onto a buffer fed from
+  ``clknet_5_3_0_clk_regs`` (-8.9 to +5.2 ps; fed at the driver's level
+  they would have stayed at +33.5 to +47.6 ps), and one or two leaves of
+  each write-buffer entry (8 or 9 port registers each, +43.1 to +48.6 ps)
+  onto buffers fed from the entry's own gated nets (entries 0 and 1 at
+  -7.7 ps, entry 2 at -23.9 ps, entry 3 at +22.2 ps); two leaves of entry
+  3 (+43.9 to +45.4 ps) found no feed that lowered the excess and stayed;
+  the excess fell from 858.4 to 167.2 ps;
+- read the port registers from -34.7 to +44.2 ps around their mean with
+  placement parasitics (p29: -33.6 to +48.6 ps);
+- left setup at -26.8 ps and hold at +10.0 ps, as before.
+
+The global route's repair ended at +7.2 ps, and the detailed route left no
+violation. On the extracted routes, before the repair stage, setup was +23.8
+ps and hold -14.7 ps, and the port registers lay from -49.6 to +39.3 ps
+around their mean of 394.8 ps; the two early ones were registers on trunk
+nets, which the stage moves to leaves first.
+
+The repair stage's first round at ``31e9860``, with its clock steps at 38, 35
+and 38 ps, took a delay buffer off entry 0's gated branch (its port
+registers reached +39.2 ps) and sized up two leaves of entry 1 and one of
+entry 2. After the round's routes setup was +20.2 ps, hold -8.4 ps, and the
+port registers lay from -30.7 to +55.3 ps: entry 1's other leaves on the
+trunk of the two sized-up leaves came out 47 to 55 ps late. The run was
+stopped in round 2 at 17:33.
+
+From ``5295698`` the partition's stage takes those steps only for port
+registers past the 43 ps that its recipe holds it to (the top keeps 38, 35
+and 38 ps), and it reports the spread before and after its clock steps. The
+stage started again from the routed database at 17:35:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Setup
+     - Hold
+     - Port registers from the mean
+     - Hold buffers
+   * - routed, before the stage
+     - +23.8 ps
+     - -14.7 ps
+     - -49.6 to +39.3 ps
+     -
+   * - round 1, after its clock steps
+     - +23.3 ps
+     - -15.0 ps
+     - -28.3 to +39.2 ps
+     -
+   * - round 1, after its new routes
+     - +20.1 ps
+     - -1.1 ps
+     - -28.7 to +39.9 ps
+     - 51
+   * - round 2, after its new routes
+     - +20.1 ps
+     - +6.0 ps
+     - -28.8 to +39.9 ps
+     - 7
+
+Round 1 moved the 10 registers left on trunks to leaves and took no other
+clock step; round 2 (FLW-0975) kept the tree and repaired hold only. Round 2
+met the stage's bars (setup at least 0, hold at least 5 ps, port registers
+within 43 ps of their mean) and ended the loop at 18:19, the first
+partition database on the new RTL to do so.
+
+.. figure:: pictures/grf_partition_p30_routed.png
+
+   Run p30 after routing, before the repair stage (variant base), from the
+   flow's final report.
+
+The recipe then wrote the changed copy's final report, and ``make signoff``
+went on with the partition's views (one corner a session), its sign-off run
+at three jobs beside the top's layout, and its kit update.
+``signoff run -j 3 --record signoff/grf_partition.toml``, 18:19 to 19:20:
+SIGNOFF PASS, 27 passed. Its figures (runs/signoff.csv):
+
+- setup +20.4 ps at SS, +114.1 ps at TT, +161.6 ps at FF; hold +6.3 ps at
+  SS, +9.8 ps at TT, +8.8 ps at FF (func; shift the same for hold);
+- port registers' clock within 33.4 ps of their mean (port skew), clock
+  slew 32.0 ps, clock skew 84.2 ps;
+- 48,084 placed cells, 38,757 after synthesis, utilisation 50.9%, wire
+  751,197 um, no router or DRC violation;
+- static IR drop 0.38%, power 100.2 mW on the bench's workload;
+- bench 1.892 reads per EU per cycle at 5 cycles' latency, coverage 100%
+  of lines and branches, mutants 100% and control mutants 100%, gate-level
+  bench 24 of 24.
+
+The setup margin at SS (+20.4 ps) is under the 30 ps that the plan keeps
+for the kit update; p26 had +30.6 ps.

@@ -14,19 +14,21 @@ SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
 ## Status
 
-The design at this commit is not signed off. The RTL changed at `3b5e8d0`
-(the check stage's rule against a late-read wait, see RTL freeze) and is
-frozen at `318f020`. Its partition routes with no violation and meets setup
-with margin (+14.1 ps at SS before the repair stage in p28, +16.5 ps in p29,
-where p27 on `3b5e8d0` read -3.6 ps), but the partition's repair stage does
-not converge on its clock. The routed tree clocks the west edge's operand
-registers about 45 to 68 ps after the port registers' mean, and the stage's
-clock steps at the leaves make the spread worse from round to round (p29:
-+50.3, +58.3, +86.2 and +114.9 ps after rounds 1 to 4, hold +5.6 ps after
-round 2 and -45.7 ps after round 4; runs/release.rst, runs p28 and p29).
-The partition's views, its sign-off and kit update, the whole top and the
-project's checks on the new RTL have not run. On OpenROAD 26Q2, timing
-repair on the routed parasitics no longer stops on RSZ-0074 (`6870306`).
+The design at this commit is not signed off as a whole. The RTL changed at
+`3b5e8d0` (the check stage's rule against a late-read wait, see RTL freeze)
+and is frozen at `318f020`. Its partition is signed off: run p30 (`make
+signoff THREADS=12 SIGNOFF_FLAGS=--record`, partition stages at `31e9860`
+and `5295698`) gave SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed,
+with setup +20.4 ps at SS, hold +6.3 ps at SS and +8.8 ps at FF, and the port
+registers' clock within 33.4 ps of their mean. Two flow changes made the
+partition converge: the tree stage gives leaves that hold late port
+registers a branch of their own, fed earlier (the south-west corner's
+operand registers went from +47 to about +5 ps in the estimate), and the
+repair stage changes the tree only in its first round and only for port
+registers past its 43 ps (p29's rounds had taken the latest port register
+from +50.3 to +114.9 ps). The partition's kit update, the top (run t34) and
+the project's checks on the new RTL are open; their state is under Open
+below and in runs/release.rst, run p30.
 
 The function checks of the new RTL pass: sign-off's lock, design, bench,
 mutant and coverage checks at both levels, the twelve bench runs, and both
@@ -93,12 +95,14 @@ run is in the table of runs/index.rst. Each row still open stands in
 
 Open, by class:
 
-- The new RTL (`318f020`) through layout and sign-off at both levels, with
-  its kit update and the project's checks, by `make signoff` from an empty
-  build folder; then release 1.0. Its partition's repair stage does not
-  converge (runs p28 and p29): the west edge's operand registers need an
-  earlier branch from the tree rather than moves at the leaves, and the
-  stage's clock steps must keep a round's gains.
+- The new RTL (`318f020`) at the top, with both levels' kit updates and
+  the project's checks, by `make signoff` from an empty build folder; then
+  release 1.0. The partition is signed off (p30); its setup margin at SS,
+  +20.4 ps, is under the 30 ps that the plan keeps for the kit update. In
+  p30's tree stage two leaves of write-buffer entry 3 (+43.9 to +45.4 ps in
+  the estimate) found no earlier feed that helped, and the stage's feed
+  choice counts 0.3 ps per um, a figure taken from p29's corner trunk (48 ps
+  over about 70 um of a loaded net), not measured over the tree.
 - Setup at SS is +8.8 ps at the top and +8.6 ps after its kit update, where
   the plan keeps 30 ps for the kit update; the binding paths are EU inputs
   into the partitions, whose derated views ask up to 272 ps of hold at the
