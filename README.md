@@ -38,8 +38,8 @@ reserved-candidate part, and the partition's control mutant 102 (a
 same-register compare of the write arbiter) by the `drain` run's return
 beside write-buffer entries, so that sign-off's mutant checks at `0c262bf`
 caught every mutant at both levels.
-CI (`.ci/run` with an empty HOME on a clean clone) passed at `978ab35`
-in 16 minutes.
+CI (`.ci/run` with an empty HOME on a clean clone) passed at `ebb6b19`
+in 16 minutes, beside the top's sign-off run.
 
 The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
 the figures below from `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
