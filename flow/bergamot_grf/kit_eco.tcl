@@ -20,6 +20,15 @@ unset_output_delay [all_outputs]
 source $::env(TOP_FLOW)/read_constraints_tree.tcl
 utl::info FLW 974 "port budgets read again on the extracted frozen routes"
 
+# buffer removal
+# t34kit's setup repair stopped at its first move, on the output port
+# eu3_issue_ready[2], with GRT-0703 (no segment of the net's route reaches
+# the pin position). The moves start with taking a buffer out, which merges
+# two nets' routes, so the top's kit repair leaves buffers in place.
+rename ::repair_timing ::repair_timing_stock
+proc ::repair_timing {args} {
+  ::repair_timing_stock -skip_buffer_removal {*}$args
+}
 source $::env(PROJECT_ROOT)/flow/kit_eco.tcl
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
