@@ -1203,10 +1203,24 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 38,765 after synthesis
      - not measured
+   * - t34
+     - ``bergamot_grf``
+     - ``6b954c8``
+     - the top on p30's partition: routed with no violation (setup -143.6, hold -24.3 ps), three repair rounds to setup +2.8 and hold +4.5 ps in the stage; sign-off failed on one port register's clock at TT and FF
+     - +7.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 24,620 placed
+     - 87.6%
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
-(``signoff run --record``). Its figures come from the whole runs of p26 and p26kit in ``make
-signoff`` at ``d791dd3`` and the second whole runs of t33 and t33kit on the same databases at ``1077874``.
+(``signoff run --record``). Its ``grf_partition`` and ``grf_partition_eco``
+rows come from p30 and p30kit (SIGNOFF PASS, in ``make signoff`` at
+``5295698``), its ``bergamot_grf`` rows from t34 (SIGNOFF FAIL on the port
+registers' clock window, at ``6b954c8``), and its ``bergamot_grf_eco`` rows
+still from t33kit at ``1077874``, on the RTL before ``3b5e8d0``.
 
 Records:
 
@@ -1217,4 +1231,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30 on the tree's late branches.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches.

@@ -975,3 +975,89 @@ SIGNOFF PASS, 27 passed. Its figures (runs/signoff.csv):
 
 The setup margin at SS (+20.4 ps) is under the 30 ps that the plan keeps
 for the kit update; p26 had +30.6 ps.
+
+The partition's kit update ran in the same ``make signoff`` (the kit stage
+at three threads; ``signoff run -j 3 --record
+signoff/grf_partition_eco.toml`` to 19:58): SIGNOFF PASS, 28 passed. The
+stage read setup +14.8 ps and hold +9.2 ps; sign-off read setup +14.5 ps at
+SS, +109.8 ps at TT, +157.4 ps at FF, hold +8.4, +12.4 and +10.0 ps, port
+skew 35.9 ps, clock slew 34.0 ps, 48,143 placed cells.
+
+Run t34: the top on p30's partition
+-----------------------------------
+
+The top's stages ran in p30's ``make signoff``, at eight threads, once the
+partition's views were written: synthesis at 18:19, the detailed route
+ended at 18:42 with no violation, and the final report at 18:47. On the
+extracted routes, before the repair stage, setup was -143.6 ps (TNS -665.2
+ps) and hold -24.3 ps, and the top's port registers lay from -34.3 to +77.1
+ps around their mean of 576.1 ps.
+
+The repair stage's first round stopped at 18:49 on EST-0104, the first
+timing query after three repeaters went onto EU3's synchronized reset, a
+net whose guides ran 563 um for a span of 264 um. From ``6b954c8`` the top
+makes the estimate again after such repeaters, as after a split clock net,
+and ``make top-eco THREADS=8`` ran the stage again from the routed database,
+19:02 to about 19:40. The top names no round (ECO_ROUND), so each round took
+every clock step at the top's own windows. Reports (FLW-0550, FLW-0588):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Setup
+     - Hold
+     - Port registers from the mean
+     - Changes
+   * - round 1, after its clock steps
+     - +19.1 ps
+     - -13.9 ps
+     - -31.0 to +37.9 ps
+     - 3 registers from trunks to leaves, 1 port leaf sized up, 20 clock
+       buffers of late port registers fitted, 3 repeaters, 32 cells to SLVT
+   * - round 1, after its new routes
+     - +19.3 ps
+     - -15.6 ps
+     - -33.6 to +34.9 ps
+     - 49 hold buffers; 2,760 nets routed again, no violation
+   * - round 2, after its new routes
+     - +4.1 ps
+     - -5.4 ps
+     - -33.7 to +35.0 ps
+     - 3 clock buffers fitted, 10 cells to SLVT, 15 hold buffers; 3,588
+       nets routed again, no violation
+   * - round 3, after its new routes
+     - +2.8 ps
+     - +4.5 ps
+     - -33.4 to +35.6 ps
+     - 13 cells to SLVT, 43 hold buffers; 445 nets routed again, no
+       violation
+
+Each round's first report on its own extraction read lower than the round
+before's last (round 2: setup -3.8 ps, hold -31.6 ps; round 3: -1.8 and
+-21.4 ps). The recipe stops after three rounds.
+
+``signoff run -j 8 --record signoff/bergamot_grf.toml`` on t34, 19:43 to
+20:35: SIGNOFF FAIL, 28 passed, failed: clocks. The port registers' clock
+window failed at TT and FF on one register of 275:
+
+.. code-block:: text
+
+   fail port_skew/func/TT/clk: 0.056466 ns (at most 0.05), g_eu_reset[3].u_reset/sync_rst_n$_DFF_P_/CLK at 0.4482, mean 0.3917; 1 of 275 port registers over
+   fail port_skew/func/FF/clk: 0.067472 ns (at most 0.05), g_eu_reset[3].u_reset/sync_rst_n$_DFF_P_/CLK at 0.386, mean 0.3185; 1 of 275 port registers over
+
+At SS the window held. The repair stage judges the window at the slow
+corner only; at its start this register read 644.8 ps against a mean of
+576.1 ps with no leaf nearer the mean within reach (FLW-0561), and the
+stage's fitting of its clock buffers brought it within its own 43 ps at SS.
+Its lateness grows at the faster corners. Every other item passed: setup
++7.6 ps at SS, +84.9 ps at TT, +118.6 ps at FF; hold +2.5 ps worst (shift,
+FF), +8.6 ps at FF in func; routing, DRC and LVS with no violation; IR drop
+1.98%; bench, coverage, mutants and the gate-level bench.
+
+The top's kit stage stopped at 20:15 in its setup repair, at its first
+move, on the output port ``eu3_issue_ready[2]`` with GRT-0703 (no segment
+of the net's route reaches the pin position). From ``6ce2e07`` the top's
+kit repair runs with ``-skip_buffer_removal``, since the moves start with
+taking a buffer out, which merges two nets' routes; whether that was the
+move that stopped is not known. The stage was started again at 20:27.

@@ -1,19 +1,19 @@
 name,figure,value
 bergamot_grf,bench_read_latency_cycles,5
-bergamot_grf,bench_reads_per_eu_cycle,1.898
-bergamot_grf,cell_area_um2,2592.99
+bergamot_grf,bench_reads_per_eu_cycle,1.892
+bergamot_grf,cell_area_um2,2690.59
 bergamot_grf,core_area_um2,187382
 bergamot_grf,die_area_um2,187596
 bergamot_grf,excepted_endpoints,32
 bergamot_grf,exceptions,4
-bergamot_grf,hold_slack_ns,0.001204
+bergamot_grf,hold_slack_ns,0.002521
 bergamot_grf,max_delays_ns,3.5
 bergamot_grf,period_ns,1
-bergamot_grf,power_mw,447.656
-bergamot_grf,setup_slack_ns,0.00876
+bergamot_grf,power_mw,447.307
+bergamot_grf,setup_slack_ns,0.007579
 bergamot_grf,synth_cells,8490
 bergamot_grf,timed_endpoints,18404
-bergamot_grf,wire_length_um,240734
+bergamot_grf,wire_length_um,241765
 bergamot_grf_eco,bench_read_latency_cycles,5
 bergamot_grf_eco,bench_reads_per_eu_cycle,1.898
 bergamot_grf_eco,cell_area_um2,2664.29
@@ -30,30 +30,30 @@ bergamot_grf_eco,synth_cells,8490
 bergamot_grf_eco,timed_endpoints,18404
 bergamot_grf_eco,wire_length_um,241679
 grf_partition,bench_read_latency_cycles,5
-grf_partition,bench_reads_per_eu_cycle,1.898
-grf_partition,cell_area_um2,7007.13
+grf_partition,bench_reads_per_eu_cycle,1.892
+grf_partition,cell_area_um2,6933.31
 grf_partition,core_area_um2,38335.4
 grf_partition,die_area_um2,40076
 grf_partition,excepted_endpoints,0
 grf_partition,exceptions,2
-grf_partition,hold_slack_ns,0.0045
+grf_partition,hold_slack_ns,0.006317
 grf_partition,period_ns,1
-grf_partition,power_mw,100.318
-grf_partition,setup_slack_ns,0.030635
-grf_partition,synth_cells,38089
+grf_partition,power_mw,100.155
+grf_partition,setup_slack_ns,0.020423
+grf_partition,synth_cells,38757
 grf_partition,timed_endpoints,33732
-grf_partition,wire_length_um,754575
+grf_partition,wire_length_um,751197
 grf_partition_eco,bench_read_latency_cycles,5
-grf_partition_eco,bench_reads_per_eu_cycle,1.898
-grf_partition_eco,cell_area_um2,7009.15
+grf_partition_eco,bench_reads_per_eu_cycle,1.892
+grf_partition_eco,cell_area_um2,6938.34
 grf_partition_eco,core_area_um2,38335.4
 grf_partition_eco,die_area_um2,40076
 grf_partition_eco,excepted_endpoints,0
 grf_partition_eco,exceptions,2
-grf_partition_eco,hold_slack_ns,0.005816
+grf_partition_eco,hold_slack_ns,0.008393
 grf_partition_eco,period_ns,1
-grf_partition_eco,power_mw,101.074
-grf_partition_eco,setup_slack_ns,0.011062
-grf_partition_eco,synth_cells,38089
+grf_partition_eco,power_mw,100.924
+grf_partition_eco,setup_slack_ns,0.014512
+grf_partition_eco,synth_cells,38757
 grf_partition_eco,timed_endpoints,33732
-grf_partition_eco,wire_length_um,754487
+grf_partition_eco,wire_length_um,751270

@@ -26,9 +26,17 @@ registers a branch of their own, fed earlier (the south-west corner's
 operand registers went from +47 to about +5 ps in the estimate), and the
 repair stage changes the tree only in its first round and only for port
 registers past its 43 ps (p29's rounds had taken the latest port register
-from +50.3 to +114.9 ps). The partition's kit update, the top (run t34) and
-the project's checks on the new RTL are open; their state is under Open
-below and in runs/release.rst, run p30.
+from +50.3 to +114.9 ps). The partition's kit update is signed off too
+(p30kit: SIGNOFF PASS on `signoff/grf_partition_eco.toml`, 28 passed, setup
++14.5 ps at SS, hold +8.4 ps at SS and +10.0 ps at FF). The top on the new
+RTL is not: run t34 (`6b954c8`) routed with no violation and its repair
+stage ended at setup +2.8 ps and hold +4.5 ps, but sign-off on
+`signoff/bergamot_grf.toml` gave SIGNOFF FAIL, 28 passed, failed: clocks:
+EU3's reset synchronizer `g_eu_reset[3].u_reset/sync_rst_n` is clocked
+56.5 ps after the port registers' mean at TT and 67.5 ps at FF (limit 50),
+while the window held at SS, the only corner that the repair stage judges.
+The top's kit update and the project's checks on the new RTL have not run
+to the end; see Open below and runs/release.rst, runs p30 and t34.
 
 The function checks of the new RTL pass: sign-off's lock, design, bench,
 mutant and coverage checks at both levels, the twelve bench runs, and both
@@ -95,14 +103,22 @@ run is in the table of runs/index.rst. Each row still open stands in
 
 Open, by class:
 
-- The new RTL (`318f020`) at the top, with both levels' kit updates and
-  the project's checks, by `make signoff` from an empty build folder; then
-  release 1.0. The partition is signed off (p30); its setup margin at SS,
+- The new RTL (`318f020`) at the top, with its kit update and the
+  project's checks, by `make signoff` from an empty build folder; then
+  release 1.0. The top's port-register window fails at TT and FF on EU3's
+  reset synchronizer (t34); the repair stage's clock steps must judge the
+  window at every corner, not the slow one alone. The top's kit stage
+  stopped on GRT-0703 in its setup repair (t34kit) and runs again from
+  `6ce2e07` without buffer removal, untried at this commit. The partition
+  is signed off (p30, p30kit); its setup margin at SS,
   +20.4 ps, is under the 30 ps that the plan keeps for the kit update. In
   p30's tree stage two leaves of write-buffer entry 3 (+43.9 to +45.4 ps in
   the estimate) found no earlier feed that helped, and the stage's feed
   choice counts 0.3 ps per um, a figure taken from p29's corner trunk (48 ps
-  over about 70 um of a loaded net), not measured over the tree.
+  over about 70 um of a loaded net), not measured over the tree. Its
+  `registers_below` repeats the walk of `branch_registers` in
+  flow/clock_branches.tcl (listed by `duplicates`); folding them changes
+  the tree stage's script and so p30's stamps.
 - Setup at SS is +8.8 ps at the top and +8.6 ps after its kit update, where
   the plan keeps 30 ps for the kit update; the binding paths are EU inputs
   into the partitions, whose derated views ask up to 272 ps of hold at the
