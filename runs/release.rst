@@ -1060,4 +1060,8 @@ move, on the output port ``eu3_issue_ready[2]`` with GRT-0703 (no segment
 of the net's route reaches the pin position). From ``6ce2e07`` the top's
 kit repair runs with ``-skip_buffer_removal``, since the moves start with
 taking a buffer out, which merges two nets' routes; whether that was the
-move that stopped is not known. The stage was started again at 20:27.
+move that stopped is not known. The stage was started again at 20:27 and
+ran to its end at 20:41 without the error: on the frozen routes it read
+setup -2.6 ps and hold -3.3 ps, and after its repair and routes setup -2.0
+ps (TNS -6.1 ps) and hold -3.1 ps (FLW-0550), short of both bars. Its
+sign-off run and the kit checks were not run.

@@ -108,8 +108,9 @@ Open, by class:
   release 1.0. The top's port-register window fails at TT and FF on EU3's
   reset synchronizer (t34); the repair stage's clock steps must judge the
   window at every corner, not the slow one alone. The top's kit stage
-  stopped on GRT-0703 in its setup repair (t34kit) and runs again from
-  `6ce2e07` without buffer removal, untried at this commit. The partition
+  stopped on GRT-0703 in its setup repair (t34kit); from `6ce2e07` it runs
+  without buffer removal and ran to its end, but left setup at -2.0 ps and
+  hold at -3.1 ps on the frozen t34, and its sign-off was not run. The partition
   is signed off (p30, p30kit); its setup margin at SS,
   +20.4 ps, is under the 30 ps that the plan keeps for the kit update. In
   p30's tree stage two leaves of write-buffer entry 3 (+43.9 to +45.4 ps in
