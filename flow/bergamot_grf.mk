@@ -106,7 +106,8 @@ check-floorplan-top-case:
 # The repair stage on the routed database, then the final report and GDS of
 # the repaired copy (variant eco), as for the partition. The stage repeats,
 # up to three rounds, while its own report after the new routes misses setup
-# or hold or leaves a port register more than 45 ps from the mean: t31's
+# or hold or leaves a port register more than 45 ps from the mean, at the slow
+# corner or at either of the slow and fast corners' own means: t31's
 # first round met hold in its estimate before routing and read -25.7 ps after
 # it, on scan paths in the send-return unit that the new routes had changed.
 TOP_BASE = $(TOP_WORK)/results/asap7/bergamot_grf/base
@@ -125,10 +126,12 @@ $(TOP_ECO_STAMP): $(TOP_BASE)/6_1_fill.odb
 	  cp $(TOP_WORK)/reports/asap7/bergamot_grf/eco/6_0_eco_drc.rpt $(TOP_ECO)/5_route_drc.rpt; \
 	  grep -q 'FLW-0588\] repaired: port-register clock from' $$log || { echo "no port-register report in $$log"; exit 1; }; \
 	  grep -q 'FLW-0550\] repaired: setup WNS' $$log || { echo "no repaired timing report in $$log"; exit 1; }; \
-	  if grep -E 'FLW-0550\] repaired:|FLW-0588\] repaired:' $$log | awk '\
+	  grep -q 'FLW-0983\] repaired at each corner: port-register clock from' $$log || { echo "no port-register report at each corner in $$log"; exit 1; }; \
+	  if grep -E 'FLW-0550\] repaired:|FLW-0588\] repaired:|FLW-0983\] repaired' $$log | awk '\
 	      /FLW-0550/ { for (i = 1; i <= NF; i++) { if ($$(i + 1) == "WNS" && $$i == "setup") s = $$(i + 2) + 0; if ($$(i + 1) == "WNS" && $$i == "hold") h = $$(i + 2) + 0 } } \
 	      /FLW-0588/ { for (i = 1; i <= NF; i++) if ($$i == "from") { e = $$(i + 1); l = $$(i + 3) } } \
-	      END { exit !(s >= 0 && h >= 0 && e >= -45 && l <= 45) }'; then break; fi; \
+	      /FLW-0983/ { for (i = 1; i <= NF; i++) if ($$i == "from") { ce = $$(i + 1); cl = $$(i + 3) } } \
+	      END { exit !(s >= 0 && h >= 0 && e >= -45 && l <= 45 && ce >= -45 && cl <= 45) }'; then break; fi; \
 	done
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds

@@ -294,10 +294,13 @@ proc corner_clock_arrival {pin corner} {
 }
 
 # the pins' arrivals less the mean of all port registers, at each corner
-proc corner_deviations {pins own} {
+proc corner_deviations {pins own {corners ""}} {
+  if {![llength $corners]} {
+    set corners $::env(CORNERS)
+  }
   sta::worst_slack -max
   set deviations {}
-  foreach corner $::env(CORNERS) {
+  foreach corner $corners {
     set total 0.0
     set count 0
     set times {}
@@ -391,6 +394,147 @@ proc fit_late_port_leaves {pins window} {
   return $fitted
 }
 
+# late port leaves fed again
+# EU3's synchronized-reset register sits alone near EU3's reset pin, 67 um of
+# M3 clock wire from the leaf that feeds its leaf buffer. Wire delay keeps its
+# size at every corner while cell delay shrinks, so the register stood 40.4 ps
+# after the mean at SS, 56.5 at TT and 67.5 at FF in t34's sign-off, where the
+# window is 50 ps at each; no leaf size mends a wire. Each leaf buffer whose
+# port registers stay more than window ps after the mean at either corner is
+# tried on other feeds, the furthest first: the six clock nets of the same
+# gate or none, with at most 400 registers below them, whose pins, counted
+# with 0.3 ps for each um to the buffer, start nearest the arrival that would
+# bring its registers to the mean at the slow corner. The feed that leaves its
+# registers nearest the mean at both corners is kept, if that is at least 3
+# ps nearer than before and no other port register ends further from the mean
+# than the window or the others' worst before. A feed over a long wire gains
+# less at the slow corner than at the fast one and can leave the registers
+# early there; the early-register step then runs again.
+# Each try is timed at both corners on the routed parasitics, with the nets
+# that this stage has rewired on the placement estimate: the estimate alone
+# put the top's long trunks up to 160 ps late, and the routed parasitics of a
+# rewired net name none of its new pins. The routed parasitics file then
+# leaves out every rewired net, so that the stage's later readings keep their
+# estimate too.
+proc changed_net_names {} {
+  set names {}
+  if {![info exists ::before]} {
+    return $names
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_signature $net]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc read_routed_less {names} {
+  set list [file join $::env(OBJECTS_DIR) 6_0_routed_less.txt]
+  set file [open $list w]
+  puts $file [join $names \n]
+  close $file
+  set spef [file join $::env(OBJECTS_DIR) 6_0_routed_less.spef]
+  exec awk -v list=$list {
+    BEGIN { while ((getline name < list) > 0) { wanted[name] = 1 } }
+    /^\*[0-9]+ / { if ($2 in wanted) { mapped[$1] = 1 } }
+    /^\*D_NET / { if (($2 in mapped) || ($2 in wanted)) { skip = 1 } }
+    !skip { print }
+    skip && /^\*END/ { skip = 0 }
+  } [file join $::env(OBJECTS_DIR) 6_0_routed.spef] > $spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
+
+proc refeed_late_port_leaves {pins window} {
+  set block [ord::get_db_block]
+  array unset ::registers_below_count
+  set changed [changed_net_names]
+  read_routed_less $changed
+  sta::worst_slack -max
+  set clock_pins {}
+  foreach pin $pins {
+    if {[corner_clock_arrival $pin [lindex $::env(CORNERS) 0]] ne ""} {
+      lappend clock_pins $pin
+    }
+  }
+  set leaves {}
+  foreach pin $clock_pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+  }
+  # the leaves past the window, the furthest first
+  set late_leaves {}
+  dict for {name own} $leaves {
+    lassign [corner_deviations $clock_pins $own] own_early own_late
+    if {$own_late > $window} {
+      lappend late_leaves [list $name [expr {max($own_late, -$own_early)}]]
+    }
+  }
+  set refed 0
+  foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
+    set name [lindex $entry 0]
+    set own [dict get $leaves $name]
+    lassign [corner_deviations $clock_pins $own] own_early own_late
+    set own_worst [expr {max($own_late, -$own_early)}]
+    set others {}
+    foreach pin $clock_pins {
+      if {[lsearch -exact $own $pin] < 0} {
+        lappend others $pin
+      }
+    }
+    lassign [corner_deviations $clock_pins $others] others_early others_late
+    set others_high [expr {max($window, $others_late) + 0.5}]
+    set others_low [expr {min(-$window, $others_early) - 0.5}]
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    lassign [$inst getLocation] x y
+    # the feeds' starts are counted at the slow corner
+    set start [pin_arrival [get_pins $name/A]]
+    set target [expr {$start - [lindex [corner_deviations $clock_pins $own [lindex $::env(CORNERS) 0]] 1]}]
+    set best $feed
+    set best_worst $own_worst
+    foreach nearby [early_clock_nets [clock_domain $feed] $x $y $target [list $feed [[$inst findITerm Y] getNet]] 400 6] {
+      lassign $nearby net cost
+      $input disconnect
+      $input connect $net
+      read_routed_less [concat $changed [list [$feed getName] [$net getName]]]
+      lassign [corner_deviations $clock_pins $own] early late
+      lassign [corner_deviations $clock_pins $others] moved_early moved_late
+      utl::info FLW 980 "$name: fed from [$net getName] (start [format %.1f $cost] ps against [format %.1f $target]), its port registers [format %.1f $early] to [format %.1f $late] ps from the mean, before [format %.1f $own_early] to [format %.1f $own_late]; the others [format %.1f $moved_early] to [format %.1f $moved_late], before [format %.1f $others_early] to [format %.1f $others_late]"
+      set worst [expr {max($late, -$early)}]
+      if {$worst < $best_worst - 3 && $moved_late <= $others_high && $moved_early >= $others_low} {
+        set best $net
+        set best_worst $worst
+      }
+    }
+    $input disconnect
+    $input connect $best
+    if {$best ne $feed} {
+      utl::info FLW 981 "$name: fed from [$best getName] in place of [$feed getName], its port registers from [format %.1f $own_worst] to [format %.1f $best_worst] ps at most from the mean"
+      lappend changed [$feed getName] [$best getName]
+      incr refed
+    } else {
+      utl::warn FLW 982 "$name: no feed brings its port registers 3 ps nearer the mean than [format %.1f $own_worst] ps"
+    }
+    read_routed_less $changed
+  }
+  if {$refed} {
+    file rename -force [file join $::env(OBJECTS_DIR) 6_0_routed_less.spef] [file join $::env(OBJECTS_DIR) 6_0_routed.spef]
+  }
+  return $refed
+}
+
 proc level_repair_steps {} {
   set pins [concat [port_register_pins] [scan_head_pins]]
   utl::info FLW 926 "scan-chain heads: [llength [scan_head_pins]], [pull_port_registers $pins 35 30] port registers moved"
@@ -398,6 +542,12 @@ proc level_repair_steps {} {
   refresh_split_parasitics
   utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers"
   utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted"
+  set refed [refeed_late_port_leaves $pins 30]
+  utl::info FLW 984 "$refed leaf buffers of late port registers fed again"
+  if {$refed} {
+    utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers after the new feeds"
+    utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted after the new feeds"
+  }
   set repeaters [add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L]
   utl::info FLW 925 "$repeaters repeaters on nets led round a partition"
   # The repeaters' nets are flagged for a new estimate like those of a split
@@ -417,5 +567,11 @@ proc reroute_partition_crossings {} {
 set ::repair_slew_margin 25
 set ::level_constraints $::env(TOP_FLOW)/read_constraints_tree.tcl
 source $::env(PROJECT_ROOT)/flow/route_repair.tcl
+
+# The window at each corner on the new routes, which the recipe reads: the
+# report above is at the slow corner alone, where t34's third round read 35.6
+# ps while sign-off read 56.5 ps at TT and 67.5 ps at FF.
+lassign [corner_deviations [port_register_pins] {}] early late
+utl::info FLW 983 "repaired at each corner: port-register clock from [format %.1f $early] to [format %.1f $late] ps around the corner's mean"
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
