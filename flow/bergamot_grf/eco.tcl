@@ -411,12 +411,14 @@ proc fit_late_port_leaves {pins window} {
 # less at the slow corner than at the fast one and can leave the registers
 # early there; the early-register step then runs again.
 # Each try is timed at both corners on the routed parasitics, with the nets
-# that this stage has rewired on the placement estimate: the estimate alone
-# put the top's long trunks up to 160 ps late, and the routed parasitics of a
-# rewired net name none of its new pins. The routed parasitics file then
-# leaves out every rewired net, so that the stage's later readings keep their
-# estimate too.
-proc changed_net_names {} {
+# that have gained pins in this stage on the placement estimate, since their
+# routed parasitics name none of the new pins. Nets that only lost pins keep
+# their routes, since the estimate puts the top's long trunks up to 160 ps
+# late: with every net whose pins had changed on the estimate, among them
+# three trunks that had lost a register to a leaf, t35's first try saw no
+# leaf past the window. The routed parasitics file then leaves out every net that
+# gained pins, so that the stage's later readings keep their estimate too.
+proc gained_net_names {} {
   set names {}
   if {![info exists ::before]} {
     return $names
@@ -426,8 +428,19 @@ proc changed_net_names {} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_signature $net]} {
+    if {![dict exists $::before $name]} {
       lappend names $name
+      continue
+    }
+    set old {}
+    foreach term [dict get $::before $name] {
+      dict set old [lrange $term 0 1] 1
+    }
+    foreach term [net_signature $net] {
+      if {![dict exists $old [lrange $term 0 1]]} {
+        lappend names $name
+        break
+      }
     }
   }
   return $names
@@ -456,7 +469,7 @@ proc read_routed_less {names} {
 proc refeed_late_port_leaves {pins window} {
   set block [ord::get_db_block]
   array unset ::registers_below_count
-  set changed [changed_net_names]
+  set changed [gained_net_names]
   read_routed_less $changed
   sta::worst_slack -max
   set clock_pins {}
@@ -508,7 +521,7 @@ proc refeed_late_port_leaves {pins window} {
       lassign $nearby net cost
       $input disconnect
       $input connect $net
-      read_routed_less [concat $changed [list [$feed getName] [$net getName]]]
+      read_routed_less [concat $changed [list [$net getName]]]
       lassign [corner_deviations $clock_pins $own] early late
       lassign [corner_deviations $clock_pins $others] moved_early moved_late
       utl::info FLW 980 "$name: fed from [$net getName] (start [format %.1f $cost] ps against [format %.1f $target]), its port registers [format %.1f $early] to [format %.1f $late] ps from the mean, before [format %.1f $own_early] to [format %.1f $own_late]; the others [format %.1f $moved_early] to [format %.1f $moved_late], before [format %.1f $others_early] to [format %.1f $others_late]"
@@ -522,7 +535,7 @@ proc refeed_late_port_leaves {pins window} {
     $input connect $best
     if {$best ne $feed} {
       utl::info FLW 981 "$name: fed from [$best getName] in place of [$feed getName], its port registers from [format %.1f $own_worst] to [format %.1f $best_worst] ps at most from the mean"
-      lappend changed [$feed getName] [$best getName]
+      lappend changed [$best getName]
       incr refed
     } else {
       utl::warn FLW 982 "$name: no feed brings its port registers 3 ps nearer the mean than [format %.1f $own_worst] ps"
