@@ -245,7 +245,11 @@ proc slow_early_port_registers {pins window} {
     lassign [$inst getLocation] x y
     $clock_pin disconnect
     for {set stage 1} {$stage <= $stages} {incr stage} {
+      # names from an earlier round's session stay taken
       set name clk_late_port_[incr ::late_port_buffers]
+      while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set name clk_late_port_[incr ::late_port_buffers]
+      }
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -294,13 +298,10 @@ proc corner_clock_arrival {pin corner} {
 }
 
 # the pins' arrivals less the mean of all port registers, at each corner
-proc corner_deviations {pins own {corners ""}} {
-  if {![llength $corners]} {
-    set corners $::env(CORNERS)
-  }
+proc corner_deviations {pins own} {
   sta::worst_slack -max
   set deviations {}
-  foreach corner $corners {
+  foreach corner $::env(CORNERS) {
     set total 0.0
     set count 0
     set times {}
@@ -394,83 +395,43 @@ proc fit_late_port_leaves {pins window} {
   return $fitted
 }
 
-# late port leaves fed again
-# EU3's synchronized-reset register sits alone near EU3's reset pin, 67 um of
-# M3 clock wire from the leaf that feeds its leaf buffer. Wire delay keeps its
-# size at every corner while cell delay shrinks, so the register stood 40.4 ps
-# after the mean at SS, 56.5 at TT and 67.5 at FF in t34's sign-off, where the
-# window is 50 ps at each; no leaf size mends a wire. Each leaf buffer whose
-# port registers stay more than window ps after the mean at either corner is
-# tried on other feeds, the furthest first: the six clock nets of the same
-# gate or none, with at most 400 registers below them, whose pins, counted
-# with 0.3 ps for each um to the buffer, start nearest the arrival that would
-# bring its registers to the mean at the slow corner. The feed that leaves its
-# registers nearest the mean at both corners is kept, if that is at least 3
-# ps nearer than before and no other port register ends further from the mean
-# than the window or the others' worst before. A feed over a long wire gains
-# less at the slow corner than at the fast one and can leave the registers
-# early there; the early-register step then runs again.
-# Each try is timed at both corners on the routed parasitics, with the nets
-# that have gained pins in this stage on the placement estimate, since their
-# routed parasitics name none of the new pins. Nets that only lost pins keep
-# their routes, since the estimate puts the top's long trunks up to 160 ps
-# late: with every net whose pins had changed on the estimate, among them
-# three trunks that had lost a register to a leaf, t35's first try saw no
-# leaf past the window. The routed parasitics file then leaves out every net that
-# gained pins, so that the stage's later readings keep their estimate too.
-proc gained_net_names {} {
-  set names {}
-  if {![info exists ::before]} {
-    return $names
+# synchronizer stages together
+# EU3's reset synchronizer had its second stage, a port register, placed
+# beside EU3's reset pin, 110 um from its first stage and 67 um of M3 clock
+# wire from the leaf that fed its leaf buffer. Wire delay keeps its size at
+# every corner while cell delay shrinks, so the register stood 40.4 ps after
+# the port registers' mean at SS, 56.5 at TT and 67.5 at FF in t34's sign-off,
+# where the window is 50 ps at each, and no leaf size mends a wire. Its clock
+# also set the top's kit update's worst setup path (-3.8 ps at SS to
+# eu3_issue_ready[2], launched 52 ps after the capture register). Nearer
+# feeds chosen on the placement estimate did not hold once routed (t35's
+# first try: +84.0 ps at FF). A port register more than window ps from the
+# mean at either corner, alone on its clock net, whose data input comes from
+# another register through buffers and inverters only (a synchronizer's later
+# stage), moves beside that register and onto its clock net, and its own leaf
+# buffer goes. The stages of a synchronizer belong side by side in any case.
+proc synchronizer_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match DFF* $master] && [$cell findITerm CLK] ne "NULL"} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV|HB)} $master] || [$cell findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
   }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $::before $name]} {
-      lappend names $name
-      continue
-    }
-    set old {}
-    foreach term [dict get $::before $name] {
-      dict set old [lrange $term 0 1] 1
-    }
-    foreach term [net_signature $net] {
-      if {![dict exists $old [lrange $term 0 1]]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
+  return ""
 }
 
-proc read_routed_less {names} {
-  set list [file join $::env(OBJECTS_DIR) 6_0_routed_less.txt]
-  set file [open $list w]
-  puts $file [join $names \n]
-  close $file
-  set spef [file join $::env(OBJECTS_DIR) 6_0_routed_less.spef]
-  exec awk -v list=$list {
-    BEGIN { while ((getline name < list) > 0) { wanted[name] = 1 } }
-    /^\*[0-9]+ / { if ($2 in wanted) { mapped[$1] = 1 } }
-    /^\*D_NET / { if (($2 in mapped) || ($2 in wanted)) { skip = 1 } }
-    !skip { print }
-    skip && /^\*END/ { skip = 0 }
-  } [file join $::env(OBJECTS_DIR) 6_0_routed.spef] > $spef
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  return $spef
-}
-
-proc refeed_late_port_leaves {pins window} {
+proc join_synchronizer_stages {pins window} {
   set block [ord::get_db_block]
-  array unset ::registers_below_count
-  set changed [gained_net_names]
-  read_routed_less $changed
   sta::worst_slack -max
   set clock_pins {}
   foreach pin $pins {
@@ -478,89 +439,58 @@ proc refeed_late_port_leaves {pins window} {
       lappend clock_pins $pin
     }
   }
-  set leaves {}
+  set joined 0
   foreach pin $clock_pins {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend leaves [[$driver getInst] getName] $pin
+    lassign [corner_deviations $clock_pins [list $pin]] early late
+    if {$late <= $window && $early >= -$window} {
+      continue
     }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm D] eq "NULL"} {
+      continue
+    }
+    set first [synchronizer_first_stage $inst]
+    if {$first eq ""} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set own_net [$clock_pin getNet]
+    set first_net [[$first findITerm CLK] getNet]
+    if {$own_net eq $first_net || [llength [$own_net getITerms]] != 2} {
+      continue
+    }
+    set leaf [[$own_net getFirstOutput] getInst]
+    lassign [$first getLocation] x y
+    set before [$inst getLocation]
+    $inst setOrient [$first getOrient]
+    $inst setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    # the legalization after repair then places it too
+    dict unset ::masters [$inst getName]
+    $clock_pin disconnect
+    $clock_pin connect $first_net
+    if {[string match BUF* [[$leaf getMaster] getName]] && [llength [$own_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $own_net
+    }
+    utl::info FLW 980 "[$inst getName]: [format %.1f $early] to [format %.1f $late] ps from the mean, moves from [lmap value $before {expr {$value / 1000.0}}] um beside its first stage [$first getName] and onto [$first_net getName]"
+    incr joined
   }
-  # the leaves past the window, the furthest first
-  set late_leaves {}
-  dict for {name own} $leaves {
-    lassign [corner_deviations $clock_pins $own] own_early own_late
-    if {$own_late > $window} {
-      lappend late_leaves [list $name [expr {max($own_late, -$own_early)}]]
-    }
+  if {$joined} {
+    set ::clock_nets_split 1
   }
-  set refed 0
-  foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
-    set name [lindex $entry 0]
-    set own [dict get $leaves $name]
-    lassign [corner_deviations $clock_pins $own] own_early own_late
-    set own_worst [expr {max($own_late, -$own_early)}]
-    set others {}
-    foreach pin $clock_pins {
-      if {[lsearch -exact $own $pin] < 0} {
-        lappend others $pin
-      }
-    }
-    lassign [corner_deviations $clock_pins $others] others_early others_late
-    set others_high [expr {max($window, $others_late) + 0.5}]
-    set others_low [expr {min(-$window, $others_early) - 0.5}]
-    set inst [$block findInst $name]
-    set input [$inst findITerm A]
-    set feed [$input getNet]
-    lassign [$inst getLocation] x y
-    # the feeds' starts are counted at the slow corner
-    set start [pin_arrival [get_pins $name/A]]
-    set target [expr {$start - [lindex [corner_deviations $clock_pins $own [lindex $::env(CORNERS) 0]] 1]}]
-    set best $feed
-    set best_worst $own_worst
-    foreach nearby [early_clock_nets [clock_domain $feed] $x $y $target [list $feed [[$inst findITerm Y] getNet]] 400 6] {
-      lassign $nearby net cost
-      $input disconnect
-      $input connect $net
-      read_routed_less [concat $changed [list [$net getName]]]
-      lassign [corner_deviations $clock_pins $own] early late
-      lassign [corner_deviations $clock_pins $others] moved_early moved_late
-      utl::info FLW 980 "$name: fed from [$net getName] (start [format %.1f $cost] ps against [format %.1f $target]), its port registers [format %.1f $early] to [format %.1f $late] ps from the mean, before [format %.1f $own_early] to [format %.1f $own_late]; the others [format %.1f $moved_early] to [format %.1f $moved_late], before [format %.1f $others_early] to [format %.1f $others_late]"
-      set worst [expr {max($late, -$early)}]
-      if {$worst < $best_worst - 3 && $moved_late <= $others_high && $moved_early >= $others_low} {
-        set best $net
-        set best_worst $worst
-      }
-    }
-    $input disconnect
-    $input connect $best
-    if {$best ne $feed} {
-      utl::info FLW 981 "$name: fed from [$best getName] in place of [$feed getName], its port registers from [format %.1f $own_worst] to [format %.1f $best_worst] ps at most from the mean"
-      lappend changed [$best getName]
-      incr refed
-    } else {
-      utl::warn FLW 982 "$name: no feed brings its port registers 3 ps nearer the mean than [format %.1f $own_worst] ps"
-    }
-    read_routed_less $changed
-  }
-  if {$refed} {
-    file rename -force [file join $::env(OBJECTS_DIR) 6_0_routed_less.spef] [file join $::env(OBJECTS_DIR) 6_0_routed.spef]
-  }
-  return $refed
+  return $joined
 }
 
 proc level_repair_steps {} {
   set pins [concat [port_register_pins] [scan_head_pins]]
+  utl::info FLW 981 "[join_synchronizer_stages $pins 30] synchronizer stages moved beside their first stages"
+  refresh_split_parasitics
   utl::info FLW 926 "scan-chain heads: [llength [scan_head_pins]], [pull_port_registers $pins 35 30] port registers moved"
   utl::info FLW 927 "[hurry_late_port_leaves $pins 45] leaf buffers of late port registers sized up"
   refresh_split_parasitics
   utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers"
   utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted"
-  set refed [refeed_late_port_leaves $pins 30]
-  utl::info FLW 984 "$refed leaf buffers of late port registers fed again"
-  if {$refed} {
-    utl::info FLW 959 "[slow_early_port_registers $pins 35] clock buffers in front of early port registers after the new feeds"
-    utl::info FLW 972 "[fit_late_port_leaves $pins 12] clock buffers of late port registers fitted after the new feeds"
-  }
   set repeaters [add_repeaters 1.8 60 BUFx12f_ASAP7_75t_L]
   utl::info FLW 925 "$repeaters repeaters on nets led round a partition"
   # The repeaters' nets are flagged for a new estimate like those of a split
