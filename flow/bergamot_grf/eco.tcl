@@ -405,11 +405,16 @@ proc fit_late_port_leaves {pins window} {
 # also set the top's kit update's worst setup path (-3.8 ps at SS to
 # eu3_issue_ready[2], launched 52 ps after the capture register). Nearer
 # feeds chosen on the placement estimate did not hold once routed (t35's
-# first try: +84.0 ps at FF). A port register more than window ps from the
+# first try: +84.0 ps at FF). A port register more than window ps after the
 # mean at either corner, alone on its clock net, whose data input comes from
 # another register through buffers and inverters only (a synchronizer's later
 # stage), moves beside that register and onto its clock net, and its own leaf
 # buffer goes. The stages of a synchronizer belong side by side in any case.
+# Its loads stay where they were, and a BUFx12f beside it drives them: moved
+# with its output net alone, EU3's register drove 29.4 fF over 110 um, 128 ps
+# at SS, and the path to eu3_issue_ready[2] ended at -35.6 ps (t35's second
+# try). Early registers are left to the early-register step, which puts
+# delay in front of them where they stand.
 proc synchronizer_first_stage {inst} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
@@ -442,7 +447,7 @@ proc join_synchronizer_stages {pins window} {
   set joined 0
   foreach pin $clock_pins {
     lassign [corner_deviations $clock_pins [list $pin]] early late
-    if {$late <= $window && $early >= -$window} {
+    if {$late <= $window} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -472,6 +477,32 @@ proc join_synchronizer_stages {pins window} {
     if {[string match BUF* [[$leaf getMaster] getName]] && [llength [$own_net getITerms]] == 1} {
       odb::dbInst_destroy $leaf
       odb::dbNet_destroy $own_net
+    }
+    # the loads stay where they were, so a buffer beside the register drives
+    # its output net back to them
+    lassign $before old_x old_y
+    lassign [$inst getLocation] new_x new_y
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output ne "" && abs($new_x - $old_x) + abs($new_y - $old_y) > 20000} {
+      set name sync_stage_buffer_[incr ::sync_stage_buffers]
+      while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set name sync_stage_buffer_[incr ::sync_stage_buffers]
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+      set out_net [$output getNet]
+      set near [odb::dbNet_create $block ${name}_net]
+      $output disconnect
+      $output connect $near
+      [$buffer findITerm A] connect $near
+      [$buffer findITerm Y] connect $out_net
+      $buffer setOrient [$first getOrient]
+      $buffer setLocation [expr {$new_x + [[$inst getMaster] getWidth]}] $new_y
+      $buffer setPlacementStatus PLACED
     }
     utl::info FLW 980 "[$inst getName]: [format %.1f $early] to [format %.1f $late] ps from the mean, moves from [lmap value $before {expr {$value / 1000.0}}] um beside its first stage [$first getName] and onto [$first_net getName]"
     incr joined
