@@ -1214,13 +1214,24 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 24,620 placed
      - 87.6%
+   * - t35
+     - ``bergamot_grf``
+     - ``23e1b6a``
+     - t34's routed database, repair stage again: EU3's late synchronizer stage moved beside its first stage, a buffer driving its loads; three rounds to setup +3.2 and hold -9.1 ps in the stage, the port registers within -39.0 to +28.2 ps at either corner; sign-off failed on one EU input's hold at FF (-4.8 ps), the clock window passed
+     - +6.3
+     - 0
+     - -5.2
+     - 0
+     - 0
+     - 24,732 placed
+     - 87.6%
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). Its ``grf_partition`` and ``grf_partition_eco``
 rows come from p30 and p30kit (SIGNOFF PASS, in ``make signoff`` at
-``5295698``), its ``bergamot_grf`` rows from t34 (SIGNOFF FAIL on the port
-registers' clock window, at ``6b954c8``), and its ``bergamot_grf_eco`` rows
-still from t33kit at ``1077874``, on the RTL before ``3b5e8d0``.
+``5295698``), its ``bergamot_grf`` rows from t35 (SIGNOFF FAIL on one EU input's hold at
+FF, at ``23e1b6a``), and its ``bergamot_grf_eco`` rows from t35kit (SIGNOFF
+FAIL, see runs/release.rst, run t35).
 
 Records:
 
@@ -1231,4 +1242,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches; then t35 and t35kit on EU3's reset synchronizer.

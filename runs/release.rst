@@ -1065,3 +1065,118 @@ ran to its end at 20:41 without the error: on the frozen routes it read
 setup -2.6 ps and hold -3.3 ps, and after its repair and routes setup -2.0
 ps (TNS -6.1 ps) and hold -3.1 ps (FLW-0550), short of both bars. Its
 sign-off run and the kit checks were not run.
+
+Run t35: EU3's reset synchronizer clocked beside its first stage
+----------------------------------------------------------------
+
+t35 is the top's repair stage run again, from t34's routed database and
+with p30's partition and views unchanged, after t34's sign-off had failed
+the port registers' clock window at TT and FF on one register, EU3's
+synchronized reset ``g_eu_reset[3].u_reset/sync_rst_n``.
+
+That register was read on t34's sign-off database, one corner a session, with
+sign-off's libraries, parasitics and constraints. Its clock came from
+``clkbuf_leaf_13_clk_spine`` over 67 um (63.0 um of M3 and 10.1 um of M2 in
+the routed DEF) to its own leaf buffer ``clk_port_buffer_28`` beside it: 18.4
+ps of wire and 57.5 ps of slew at FF, behind a trunk wire of 38.9 ps to that
+leaf. The register sat 110 um north of the synchronizer's first stage, next
+to EU3's reset route, and no leaf within 47 um of it arrived earlier than
+the leaf it had. Wire delay keeps its size at every corner while cell delay
+shrinks, so the register stood 40.4 ps after the mean at SS, 56.5 ps at TT
+and 67.5 ps at FF. A timing-only run on t34's kit update (``signoff run -j 3
+--only timing`` into a folder of its own; not a sign-off) read setup -3.8 ps
+at SS on the path from that register to ``eu3_issue_ready[2]``, launched 52
+ps after its capture register, and hold +2.2 ps at FF, where the kit stage's
+own report had read -2.0 and -3.1 ps.
+
+Three versions of the stage ran (``make top-eco THREADS=8``):
+
+- ``b1f238e`` and ``fe37bdd``: each port leaf buffer more than 30 ps late at
+  either corner tried six nearby clock nets as its feed, timed at both
+  corners with the rewired nets on the placement estimate. The first run
+  estimated every net whose pins had changed, three long trunks among them,
+  and saw no leaf past the window; it was stopped. The second estimated only
+  the nets that had gained pins and fed the register's leaf buffer from
+  ``net8717`` (-60.9 to -6.0 ps from the mean in that estimate), and the
+  early-register step put three buffers in front. After the round's routes
+  the register stood 56.1 ps after the mean at the slow corner and 84.0 ps
+  at the fast one (read in a session of its own on the round's database).
+  The placement estimate of a long clock wire did not hold once routed; the
+  run was stopped and the step taken out.
+- ``0da664f``: a late port register alone on its clock net whose data input
+  comes from another register through buffers and inverters only moves
+  beside that register and onto its clock net. Its rounds ended at setup
+  -26.6, -10.1 and -35.6 ps, with the window at each corner from -35.5 to
+  +29.4 ps after round 1: the moved register drove its output net alone,
+  29.4 fF over 110 um (128 ps at SS), and the path to
+  ``eu3_issue_ready[2]`` missed. Round 3 also moved EU1's second stage,
+  which was early.
+- ``23e1b6a``: as ``0da664f``, with a BUFx12f beside the moved register
+  driving its loads where they stand, and early registers left to the
+  early-register step. This is run t35.
+
+The stage's reports (FLW-0550, FLW-0588 at the slow corner, FLW-0983 at
+each corner's own mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Setup
+     - Hold
+     - Port registers, slow corner
+     - Port registers, each corner
+     - Changes
+   * - round 1, after its new routes
+     - +11.1 ps
+     - -19.1 ps
+     - -30.6 to +13.6 ps
+     - -32.8 to +30.3 ps
+     - EU3's second stage moved beside its first (from 65.1 to 93.2 ps
+       after the mean), 3 registers from trunks to leaves, 18 clock buffers
+       fitted, 3 repeaters, 32 cells to SLVT, 48 hold buffers; 2,743 nets
+       routed again, no violation
+   * - round 2, after its new routes
+     - +5.0 ps
+     - -9.3 ps
+     - -30.2 to +13.7 ps
+     - -32.4 to +33.5 ps
+     - 3 clock buffers fitted, 3 cells to SLVT, 4 hold buffers; 4,018 nets
+       routed again, no violation
+   * - round 3, after its new routes
+     - +3.2 ps
+     - -9.1 ps
+     - -36.8 to +14.1 ps
+     - -39.0 to +28.2 ps
+     - 42 cells to SLVT, 12 hold buffers; 258 nets routed again, no
+       violation
+
+Hold repair left the EU inputs' worst endpoint, ``u_partition1/issue_thread[0]``,
+at -9.3 ps in rounds 2 and 3 (RSZ-0064), and the recipe stopped after three
+rounds.
+
+``signoff run -j 8 --record signoff/bergamot_grf.toml`` on t35, 00:50 to
+01:39: SIGNOFF FAIL, 28 passed, failed: slack. The port registers' clock
+window now holds at every corner: 28.2 ps at SS (EU3's second stage, 28.2
+ps before the mean), 10.4 ps at TT and 23.2 ps at FF (t34: 40.4, 56.5 and
+67.5 ps). The one miss is hold at FF on one EU input, in both modes:
+
+.. code-block:: text
+
+   fail hold/func/FF -0.004799 ns (at least 0), eu1_issue_thread[0] to u_partition1/issue_thread[0]; 1 of 7050 endpoints miss, by 0.004799 ns in all
+   fail hold/shift/FF -0.005233 ns (at least 0), eu1_issue_thread[0] to u_partition1/issue_thread[0]; 1 of 7050 endpoints miss, by 0.005233 ns in all
+
+Timed in a session of its own on sign-off's SS parasitics, the same path
+has 34.8 ps of setup slack, so one more delay cell on it (about 28 ps at SS
+and 12 ps at FF for a BUFx2 in RVT) fits the window; the stage's hold repair
+left it at -9.3 ps in its own two-corner reading (RSZ-0064). Every other
+item passed: setup +6.3 ps at SS (``eu0_issue_dst[0]`` into partition 0),
++83.1 ps at TT and +116.7 ps at FF; the output path from EU3's second stage
+to ``eu3_issue_ready[2]`` +16.4 ps at SS; hold +26.2 and +16.8 ps at SS and
+TT in func; clock slew 34.2 ps; routing, DRC and LVS with no violation; IR
+drop 1.98%; bench, coverage, mutants and the gate-level bench; 24,732
+placed cells.
+
+.. figure:: pictures/bergamot_grf_t35_routed.png
+
+   Run t35 after its repair stage.
