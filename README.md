@@ -29,14 +29,23 @@ registers past its 43 ps (p29's rounds had taken the latest port register
 from +50.3 to +114.9 ps). The partition's kit update is signed off too
 (p30kit: SIGNOFF PASS on `signoff/grf_partition_eco.toml`, 28 passed, setup
 +14.5 ps at SS, hold +8.4 ps at SS and +10.0 ps at FF). The top on the new
-RTL is not: run t34 (`6b954c8`) routed with no violation and its repair
-stage ended at setup +2.8 ps and hold +4.5 ps, but sign-off on
-`signoff/bergamot_grf.toml` gave SIGNOFF FAIL, 28 passed, failed: clocks:
-EU3's reset synchronizer `g_eu_reset[3].u_reset/sync_rst_n` is clocked
-56.5 ps after the port registers' mean at TT and 67.5 ps at FF (limit 50),
-while the window held at SS, the only corner that the repair stage judges.
-The top's kit update and the project's checks on the new RTL have not run
-to the end; see Open below and runs/release.rst, runs p30 and t34.
+RTL is not. Run t35 (repair stage at `23e1b6a` on t34's routed database)
+moved EU3's reset synchronizer's second stage, whose 67 um of M3 clock wire
+had put it 67.5 ps after the port registers' mean at FF in t34, beside its
+first stage and onto that stage's clock. Sign-off on
+`signoff/bergamot_grf.toml` gave SIGNOFF FAIL, 28 passed, failed: slack.
+The port registers' window now passes at every corner (28.2 ps at SS, 10.4
+ps at TT, 23.2 ps at FF), setup is +6.3 ps at SS, and the one miss is hold
+at FF on one EU input, `eu1_issue_thread[0]` into partition 1: -4.8 ps in
+func and -5.2 ps in shift, on a path with 34.8 ps of setup slack at SS. The
+top's kit update of t35 (t35kit) fails sign-off too, 29 passed, on setup at
+SS on the path from EU3's synchronizer to `eu3_issue_ready[2]` (-6.3 ps);
+its hold passes (+0.7 ps worst). The project's checks ran on p30, p30kit,
+t35 and t35kit, one by one: every check passes except flat timing, which on
+t35 misses hold at the fast corner on the same EU input (-5.9 ps in func,
+-6.3 ps in shift) and on t35kit misses setup on the same output path (-6.3
+ps) and hold on that EU input by -0.0 and -0.4 ps.
+See Open below and runs/release.rst, runs p30, t34 and t35.
 
 The function checks of the new RTL pass: sign-off's lock, design, bench,
 mutant and coverage checks at both levels, the twelve bench runs, and both
@@ -46,8 +55,8 @@ reserved-candidate part, and the partition's control mutant 102 (a
 same-register compare of the write arbiter) by the `drain` run's return
 beside write-buffer entries, so that sign-off's mutant checks at `0c262bf`
 caught every mutant at both levels.
-CI (`.ci/run` with an empty HOME on a clean clone) passed at `ebb6b19`
-in 16 minutes, beside the top's sign-off run.
+CI (`.ci/run` with an empty HOME on a clean clone) passed at `28d5c29`
+in 15 minutes, beside the top's kit sign-off run.
 
 The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
 the figures below from `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
@@ -105,12 +114,18 @@ Open, by class:
 
 - The new RTL (`318f020`) at the top, with its kit update and the
   project's checks, by `make signoff` from an empty build folder; then
-  release 1.0. The top's port-register window fails at TT and FF on EU3's
-  reset synchronizer (t34); the repair stage's clock steps must judge the
-  window at every corner, not the slow one alone. The top's kit stage
-  stopped on GRT-0703 in its setup repair (t34kit); from `6ce2e07` it runs
-  without buffer removal and ran to its end, but left setup at -2.0 ps and
-  hold at -3.1 ps on the frozen t34, and its sign-off was not run. The partition
+  release 1.0. t35's sign-off misses hold at FF by 4.8 ps (func) and 5.2 ps
+  (shift) on `eu1_issue_thread[0]` into partition 1; the repair stage's hold
+  repair left it at -9.3 ps in its own reading (RSZ-0064) though the path
+  has room for one more delay cell. t35kit's sign-off misses setup at SS by
+  6.3 ps from EU3's synchronizer to `eu3_issue_ready[2]`, whose output net
+  now runs 110 um back from the moved register through a BUFx12f. The
+  repair stage has no scripted step yet that mends a last endpoint by
+  `insert_buffer`, and the kit stage none for that output path. The
+  repair stage's window report at each corner (FLW-0983) reads the slow and
+  fast corners only; TT is judged by sign-off alone. The top's steps were
+  run one by one (`make top-eco`, `signoff run`, `make top-kit-stage`, the
+  checks); a whole `make signoff` has not run on these commits. The partition
   is signed off (p30, p30kit); its setup margin at SS,
   +20.4 ps, is under the 30 ps that the plan keeps for the kit update. In
   p30's tree stage two leaves of write-buffer entry 3 (+43.9 to +45.4 ps in
@@ -120,14 +135,16 @@ Open, by class:
   `registers_below` repeats the walk of `branch_registers` in
   flow/clock_branches.tcl (listed by `duplicates`); folding them changes
   the tree stage's script and so p30's stamps.
-- Setup at SS is +8.8 ps at the top and +8.6 ps after its kit update, where
-  the plan keeps 30 ps for the kit update; the binding paths are EU inputs
-  into the partitions, whose derated views ask up to 272 ps of hold at the
-  partition pins.
+- Setup at SS is +6.3 ps at the top (t35) and -6.3 ps after its kit update
+  (t35kit; t33: +8.8 and +8.6 ps), where the plan keeps 30 ps for the kit
+  update; the binding paths are EU inputs into the partitions, whose
+  derated views ask up to 272 ps of hold at the partition pins, and the
+  output path from EU3's reset synchronizer.
 - The flow's two-corner sessions count the port budgets from one register
   for both corners, about 5 ps from the mean at each, where sign-off picks
   one a corner, so the top's hold repair on EU inputs works with up to 5 ps
-  more than sign-off needs.
+  more than sign-off needs (t35: -9.3 ps in the stage against -4.8 ps at
+  sign-off; t35kit: -4.6 ps against +0.7 ps).
 - `make handoff` ran on p26 and t33 and on p26kit and t33kit (15:08 to
   15:41, doc/integration.rst); the top's own views keep
   `write_timing_model`'s input check arcs without the derates, which the
