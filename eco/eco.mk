@@ -50,8 +50,13 @@ TOP_FROZEN_VARIANT ?= $(if $(wildcard $(TOP_WORK)/results/asap7/bergamot_grf/eco
 TOP_FROZEN = $(TOP_WORK)/results/asap7/bergamot_grf/$(TOP_FROZEN_VARIANT)
 TOP_KIT = $(TOP_WORK)/results/asap7/bergamot_grf/kit
 TOP_KIT_VIEWS ?= $(abspath $(PARTITION_KIT))
-TOP_KIT_STAMP = $(TOP_KIT)/kit.$(shell cat flow/bergamot_grf/kit_eco.tcl $(KIT_SCRIPTS) | sha1sum | cut -c1-16)
+TOP_KIT_STAMP = $(TOP_KIT)/kit.$(shell cat flow/bergamot_grf/kit_eco.tcl $(KIT_SCRIPTS) $(TOP_ENDPOINT_SCRIPTS) | sha1sum | cut -c1-16)
 
+# After the stage, the endpoint repair works setup endpoints under 5 ps and
+# hold endpoints under -3 ps in the stage's two-corner reading. That reading
+# put t35kit's output path at -3.9 ps of setup where sign-off read -6.3, and
+# its worst hold at -4.6 ps where sign-off read +0.7 (t35: -9.3 against
+# -4.8).
 $(TOP_KIT_STAMP): $(TOP_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 	rm -rf $(TOP_KIT)
 	mkdir -p $(TOP_KIT)
@@ -59,6 +64,11 @@ $(TOP_KIT_STAMP): $(TOP_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 	cp $(TOP_FROZEN)/6_final.sdc $(TOP_KIT)/6_0_frozen.sdc
 	$(TOP_FLOW) $(KIT_FLOW_SETTINGS) PARTITION_VIEWS=$(TOP_KIT_VIEWS) \
 	  run RUN_SCRIPT=flow/bergamot_grf/kit_eco.tcl RUN_LOG_NAME_STEM=6_0_kit
+	cp $(TOP_KIT)/6_1_fill.odb $(TOP_KIT)/6_1_kit_repaired.odb
+	cp $(TOP_KIT)/6_1_fill.sdc $(TOP_KIT)/6_1_kit_repaired.sdc
+	$(TOP_FLOW) $(KIT_FLOW_SETTINGS) PARTITION_VIEWS=$(TOP_KIT_VIEWS) ENDPOINT_INPUT=6_1_kit_repaired ENDPOINT_SETUP_TARGET=5 ENDPOINT_HOLD_TARGET=-3 \
+	  run RUN_SCRIPT=flow/bergamot_grf/endpoints.tcl RUN_LOG_NAME_STEM=6_0_endpoints
+	@$(call endpoint_log_checks,$(TOP_WORK)/logs/asap7/bergamot_grf/kit/6_0_endpoints.log)
 	cp $(TOP_KIT)/6_1_fill.sdc $(TOP_KIT)/6_final.sdc
 	$(TOP_FLOW) $(KIT_FLOW_SETTINGS) PARTITION_VIEWS=$(TOP_KIT_VIEWS) do-6_report do-gds
 	touch $@

@@ -103,8 +103,9 @@ check-floorplan-top-case:
 	  echo "CASE FAIL: the floorplan check did not fail pin_sides on scan_in[4]"; exit 1; \
 	fi
 
-# The repair stage on the routed database, then the final report and GDS of
-# the repaired copy (variant eco), as for the partition. The stage repeats,
+# The repair stage on the routed database, then the endpoint repair, and the
+# final report and GDS of the repaired copy (variant eco), as for the
+# partition. The stage repeats,
 # up to three rounds, while its own report after the new routes misses setup
 # or hold or leaves a port register more than 45 ps from the mean, at the slow
 # corner or at either of the slow and fast corners' own means: t31's
@@ -133,9 +134,30 @@ $(TOP_ECO_STAMP): $(TOP_BASE)/6_1_fill.odb
 	      /FLW-0983/ { for (i = 1; i <= NF; i++) if ($$i == "from") { ce = $$(i + 1); cl = $$(i + 3) } } \
 	      END { exit !(s >= 0 && h >= 0 && e >= -45 && l <= 45 && ce >= -45 && cl <= 45) }'; then break; fi; \
 	done
+	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_rounds.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_1_rounds.sdc
+	touch $@
+
+# The endpoint repair (flow/bergamot_grf/endpoints.tcl) works the endpoints
+# that the rounds leave under 0 ps of setup or hold in their two-corner
+# reading, on the rounds' database, which it leaves as it is. That reading
+# put t35's one hold miss at -9.3 ps where sign-off read -4.8, and the kit
+# update takes hold margin of its own, so hold is worked up to 0 here. Its
+# stamp follows its own scripts, so a change to them does not run the rounds
+# again.
+TOP_ENDPOINT_SCRIPTS = flow/bergamot_grf/endpoints.tcl flow/bergamot_grf/endpoint_procs.tcl
+TOP_ENDPOINT_STAMP = $(TOP_ECO)/endpoints.$(shell cat $(TOP_ENDPOINT_SCRIPTS) flow/route_procs.tcl | sha1sum | cut -c1-16)
+endpoint_log_checks = grep -q 'FLW-0992\]' $(1) || { echo "no endpoint repair report in $(1)"; exit 1; }; \
+  grep -q 'FLW-0550\] before the endpoint repair: setup WNS' $(1) || { echo "no timing report in $(1)"; exit 1; }
+
+$(TOP_ENDPOINT_STAMP): $(TOP_ECO_STAMP)
+	rm -f $(TOP_ECO)/endpoints.*
+	$(TOP_FLOW) FLOW_VARIANT=eco ENDPOINT_INPUT=6_1_rounds ENDPOINT_SETUP_TARGET=0 ENDPOINT_HOLD_TARGET=0 \
+	  run RUN_SCRIPT=flow/bergamot_grf/endpoints.tcl RUN_LOG_NAME_STEM=6_0_endpoints
+	@$(call endpoint_log_checks,$(TOP_WORK)/logs/asap7/bergamot_grf/eco/6_0_endpoints.log)
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
 top-eco: top-final
-	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
+	$(MAKE) --no-print-directory $(TOP_ENDPOINT_STAMP)
