@@ -53,10 +53,9 @@ TOP_KIT_VIEWS ?= $(abspath $(PARTITION_KIT))
 TOP_KIT_STAMP = $(TOP_KIT)/kit.$(shell cat flow/bergamot_grf/kit_eco.tcl $(KIT_SCRIPTS) $(TOP_ENDPOINT_SCRIPTS) | sha1sum | cut -c1-16)
 
 # After the stage, the endpoint repair works setup endpoints under 5 ps and
-# hold endpoints under -3 ps in the stage's two-corner reading. That reading
-# put t35kit's output path at -3.9 ps of setup where sign-off read -6.3, and
-# its worst hold at -4.6 ps where sign-off read +0.7 (t35: -9.3 against
-# -4.8).
+# hold endpoints under -3 ps in the stage's two-corner reading, which reads
+# hold on the EU inputs about 5 ps under sign-off's and setup on output
+# paths a few ps over it (runs/release.rst, run t35).
 $(TOP_KIT_STAMP): $(TOP_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 	rm -rf $(TOP_KIT)
 	mkdir -p $(TOP_KIT)

@@ -141,10 +141,11 @@ $(TOP_ECO_STAMP): $(TOP_BASE)/6_1_fill.odb
 # The endpoint repair (flow/bergamot_grf/endpoints.tcl) works the endpoints
 # that the rounds leave under 0 ps of setup or hold in their two-corner
 # reading, on the rounds' database, which it leaves as it is. That reading
-# put t35's one hold miss at -9.3 ps where sign-off read -4.8, and the kit
-# update takes hold margin of its own, so hold is worked up to 0 here. Its
-# stamp follows its own scripts, so a change to them does not run the rounds
-# again.
+# counts the port budgets from one register for both corners and reads hold
+# on the EU inputs about 5 ps under sign-off's; hold is still worked up to 0
+# here, since the kit update then takes hold margin of its own. The stage's
+# stamp follows its own scripts, so a change to them does not run the
+# rounds again.
 TOP_ENDPOINT_SCRIPTS = flow/bergamot_grf/endpoints.tcl flow/bergamot_grf/endpoint_procs.tcl
 TOP_ENDPOINT_STAMP = $(TOP_ECO)/endpoints.$(shell cat $(TOP_ENDPOINT_SCRIPTS) flow/route_procs.tcl | sha1sum | cut -c1-16)
 endpoint_log_checks = grep -q 'FLW-0992\]' $(1) || { echo "no endpoint repair report in $(1)"; exit 1; }; \

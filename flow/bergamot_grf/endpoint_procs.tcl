@@ -1,16 +1,11 @@
 # last endpoints
-# The repair rounds leave a few endpoints that their repair_timing stops on
-# (RSZ-0064): t35's hold at FF on eu1_issue_thread[0] into partition 1, on a
-# path with 34.8 ps of setup at SS, and in its kit update the output path from
-# EU3's moved synchronizer stage to eu3_issue_ready[2], which runs 110 um from
-# the register's buffer to its loads and lost 22.7 ps of setup to the raised
-# capacitance. This is a scripted ECO on the routed database for such
-# endpoints, one at a time: a hold endpoint takes delay cells in front of its
-# pin, and a setup endpoint of a path launched by a register takes a repeater
-# halfway along the path's longest net. Each change is timed at every corner
-# of the session, on the routed parasitics with the changed nets on the
-# placement estimate, and is undone where it does not help or costs the
-# other check its floor.
+# A scripted ECO on a routed top for the few endpoints that repair_timing
+# leaves (RSZ-0064), one kind of change for each kind of miss: a hold
+# endpoint takes delay cells in front of its pin, and a setup endpoint of a
+# path launched by a register takes a repeater halfway along the path's
+# longest net. Each change is timed at every corner of the session, on the
+# routed parasitics with the changed nets on the placement estimate, and is
+# undone where it does not help or costs the other check its floor.
 
 # nets whose pins changed since before take the placement estimate; every
 # other net keeps the routed parasitics of spef
