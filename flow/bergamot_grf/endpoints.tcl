@@ -24,7 +24,7 @@ set command ""
 foreach line [split [read $file] \n] {
   append command $line \n
   if {[info complete $command]} {
-    if {[lindex $command 0] eq "proc" && [lindex $command 1] in {strap_gap widen_blocked_trunks}} {
+    if {[regexp {^proc (strap_gap|widen_blocked_trunks) } $command]} {
       eval $command
     }
     set command ""
