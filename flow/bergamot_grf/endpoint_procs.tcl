@@ -7,11 +7,11 @@
 # routed parasitics with the changed nets on the placement estimate, and is
 # undone where it does not help or costs the other check its floor.
 
-# nets whose pins changed since before take the placement estimate; every
-# other net keeps the routed parasitics of spef
-proc endpoint_parasitics {spef before} {
+# nets whose pins changed since before, and the nets named in extra, take
+# the placement estimate; every other net keeps the routed parasitics of spef
+proc endpoint_parasitics {spef before {extra {}}} {
   set block [ord::get_db_block]
-  set names {}
+  set names $extra
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -217,120 +217,140 @@ proc mend_hold_endpoints {target setup_floor cell spef before} {
 }
 
 # Each setup endpoint under target ps whose path starts at a register takes
-# a repeater on the path's longest net, if that net runs more than min_length
-# um from its driver to the path's load: the repeater stands halfway from the
-# driver to the middle of the loads beyond half that length, and drives them.
-# The cell of cells that gives the endpoint most setup is kept if it gains at
-# least 2 ps and leaves the endpoint's hold at or above hold_floor ps.
+# repeaters, up to three, one on each of the path's longest nets that runs
+# more than min_length um from its driver to the path's load: the repeater
+# stands halfway from the driver to the middle of the loads beyond half that
+# length, and drives them. The placement estimate of a long net can be far
+# from its route (a net led round a partition read 250 ps faster on it), so
+# each cell of cells is judged by its gain over the same net on the
+# estimate, and the best is kept if it gains at least 2 ps and leaves the
+# endpoint's hold at or above hold_floor ps.
+proc long_path_net {endpoint min_length tried} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # The path's pins run from its endpoint back through the launching
+  # register's clock pin to the clock source; its data part ends at that
+  # clock pin, and a path without one starts at an input port.
+  set worst [lindex [find_timing_paths -to $endpoint -path_delay max -corner [lindex $::env(CORNERS) 0] \
+                       -group_path_count 1 -endpoint_path_count 1] 0]
+  set pins {}
+  set launched 0
+  foreach pin [[$worst path] pins] {
+    if {[get_property $pin is_register_clock]} {
+      set launched 1
+      break
+    }
+    lappend pins $pin
+  }
+  if {!$launched} {
+    return ""
+  }
+  set longest ""
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+    set load [lindex $pins $index]
+    set driver [lindex $pins [expr {$index + 1}]]
+    if {[$driver is_top_level_port] || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    if {[dict exists $tried [[[sta::sta_to_db_pin $driver] getNet] getName]]} {
+      continue
+    }
+    lassign [endpoint_pin_xy $driver] dx dy
+    lassign [endpoint_pin_xy $load] lx ly
+    set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$length > $min_length * $dbu && ($longest eq "" || $length > [lindex $longest 1])} {
+      set longest [list $driver $length]
+    }
+  }
+  return $longest
+}
+
 proc mend_long_setup_nets {target min_length cells hold_floor spef before} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
   set tried {}
   foreach entry [failing_endpoints max $target 20] {
     lassign $entry name - endpoint
-    set setup [endpoint_slack $endpoint max]
-    if {$setup eq "" || $setup >= $target} {
-      continue
-    }
-    # The path's pins run from its endpoint back through the launching
-    # register's clock pin to the clock source; its data part ends at that
-    # clock pin, and a path without one starts at an input port.
-    set worst [lindex [find_timing_paths -to $endpoint -path_delay max -corner [lindex $::env(CORNERS) 0] \
-                         -group_path_count 1 -endpoint_path_count 1] 0]
-    set pins {}
-    set launched 0
-    foreach pin [[$worst path] pins] {
-      if {[get_property $pin is_register_clock]} {
-        set launched 1
+    set start_setup [endpoint_slack $endpoint max]
+    set added 0
+    while {$added < 3} {
+      set setup [endpoint_slack $endpoint max]
+      if {$setup eq "" || $setup >= $target} {
         break
       }
-      lappend pins $pin
-    }
-    if {!$launched} {
-      continue
-    }
-    set longest ""
-    for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
-      set load [lindex $pins $index]
-      set driver [lindex $pins [expr {$index + 1}]]
-      if {[$driver is_top_level_port] || [get_property $driver direction] ne "output"} {
-        continue
+      set longest [long_path_net $endpoint $min_length $tried]
+      if {$longest eq ""} {
+        utl::warn FLW 988 "$name: setup [format %.1f $setup] ps, and no net of its path that this stage has not tried runs over $min_length um"
+        break
       }
+      lassign $longest driver length
+      set net [[sta::sta_to_db_pin $driver] getNet]
+      set net_name [$net getName]
+      dict set tried $net_name 1
       lassign [endpoint_pin_xy $driver] dx dy
-      lassign [endpoint_pin_xy $load] lx ly
-      set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
-      if {$length > $min_length * $dbu && ($longest eq "" || $length > [lindex $longest 2])} {
-        set longest [list $driver $load $length]
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
+          lappend loads $iterm
+          incr sum_x $x
+          incr sum_y $y
+        }
       }
-    }
-    if {$longest eq ""} {
-      utl::warn FLW 988 "$name: setup [format %.1f $setup] ps, and no net of its path runs over $min_length um"
-      continue
-    }
-    lassign $longest driver load length
-    set driver_iterm [sta::sta_to_db_pin $driver]
-    set net [$driver_iterm getNet]
-    if {[dict exists $tried [$net getName]]} {
-      continue
-    }
-    dict set tried [$net getName] 1
-    lassign [endpoint_pin_xy $driver] dx dy
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
+          lappend loads $bterm
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set count [llength $loads]
+      set x [expr {($dx + $sum_x / $count) / 2}]
+      set y [expr {($dy + $sum_y / $count) / 2}]
+      # the net as it stands, on the estimate
+      endpoint_parasitics $spef $before [list $net_name]
+      set estimated [endpoint_slack $endpoint max]
+      set best ""
+      foreach cell $cells {
+        set buffer [endpoint_buffer $net $loads $cell $x $y endpoint_repeater]
+        endpoint_parasitics $spef $before
+        set new_setup [endpoint_slack $endpoint max]
+        set new_hold [endpoint_slack $endpoint min]
+        endpoint_unbuffer $buffer
+        if {$new_hold ne "" && $new_hold < $hold_floor} {
+          continue
+        }
+        if {$best eq "" || $new_setup > [lindex $best 1]} {
+          set best [list $cell $new_setup $new_hold]
+        }
+      }
+      if {$best eq "" || [lindex $best 1] < $estimated + 2.0} {
+        endpoint_parasitics $spef $before
+        utl::warn FLW 989 "$name: setup [format %.1f $setup] ps; no repeater on $net_name ([format %.1f [expr {$length / double($dbu)}]] um) gains 2 ps on the estimate"
         continue
       }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
-        lappend loads $iterm
-        incr sum_x $x
-        incr sum_y $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
-        lappend loads $bterm
-        incr sum_x $x
-        incr sum_y $y
-      }
-    }
-    set count [llength $loads]
-    set x [expr {($dx + $sum_x / $count) / 2}]
-    set y [expr {($dy + $sum_y / $count) / 2}]
-    set hold [endpoint_slack $endpoint min]
-    set best ""
-    foreach cell $cells {
+      lassign $best cell new_setup new_hold
       set buffer [endpoint_buffer $net $loads $cell $x $y endpoint_repeater]
       endpoint_parasitics $spef $before
-      set new_setup [endpoint_slack $endpoint max]
-      set new_hold [endpoint_slack $endpoint min]
-      endpoint_unbuffer $buffer
-      if {$new_hold ne "" && $new_hold < $hold_floor} {
-        continue
-      }
-      if {$best eq "" || $new_setup > [lindex $best 1]} {
-        set best [list $cell $new_setup $new_hold]
-      }
+      utl::info FLW 990 "$name: [$buffer getName] ($cell) at [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] um on $net_name,\
+ [format %.1f [expr {$length / double($dbu)}]] um to the path's load, drives $count of its loads; on the estimate setup from [format %.1f $estimated] to [format %.1f $new_setup] ps,\
+ hold [format %.1f $new_hold] ps"
+      incr added
     }
-    if {$best eq "" || [lindex $best 1] < $setup + 2.0} {
-      endpoint_parasitics $spef $before
-      utl::warn FLW 989 "$name: setup [format %.1f $setup] ps; no repeater on [$net getName] ([format %.1f [expr {$length / double($dbu)}]] um) gains 2 ps"
-      continue
+    if {$added} {
+      utl::info FLW 995 "$name: $added repeaters, setup from [format %.1f $start_setup] to [format %.1f [endpoint_slack $endpoint max]] ps with the new nets on the estimate"
+      incr mended
     }
-    lassign $best cell new_setup new_hold
-    set buffer [endpoint_buffer $net $loads $cell $x $y endpoint_repeater]
-    endpoint_parasitics $spef $before
-    utl::info FLW 990 "$name: [$buffer getName] ($cell) at [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] um on [$net getName],\
- [format %.1f [expr {$length / double($dbu)}]] um to the path's load, drives $count of its loads; setup from [format %.1f $setup] to [format %.1f [endpoint_slack $endpoint max]] ps, hold [format %.1f [endpoint_slack $endpoint min]] ps"
-    incr mended
   }
   return $mended
 }
