@@ -1091,6 +1091,19 @@ tree, and the driver of any clock net with a register pin over 60 ps of slew
 at SS takes the next larger buffer of its flavour. Only the nets that these
 changes touch are routed again.
 
+At the top, an endpoint repair follows the repair stage's rounds, and the kit
+update's stage, on the routed database, for the few endpoints that
+``repair_timing`` leaves (RSZ-0064). A hold endpoint under its target takes
+BUFx2_L delay cells in front of its pin, up to three, while its setup stays
+at 10 ps or more; a setup endpoint of a path launched by a register takes a
+repeater halfway along the path's longest net over 40 um, up to three, each
+judged on the placement estimate against the same net unbuffered. The
+targets are 0 ps of setup and hold after the rounds, and 5 ps of setup and
+-3 ps of hold after the kit update's stage, in the flow's two-corner reading,
+which reads hold on the EU inputs about 5 ps under sign-off's and setup on
+output paths a few ps over it. Only the new cells move, and only their nets
+are routed again.
+
 Main sizes and margins
 ======================
 

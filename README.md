@@ -212,11 +212,11 @@ Verilator 5, Icarus Verilog 13 and, for `make model` only, rumur (Debian package
 | `make model`, `make model-faults` | The Murphi message and pipeline models, and their seeded faults |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | The partition's flow by stage |
 | `make partition-views` | The routed partition's LEF and its Liberty views, one corner a session, the three side by side, each view's input checks then timed again with the SDC's derates |
-| `make partition-eco`, `make partition-eco-views`, `make top-eco` | Repair on a routed level that keeps every untouched net's wires, then its final report, GDS and views (variant `eco`, which sign-off and the top use) |
+| `make partition-eco`, `make partition-eco-views`, `make top-eco` | Repair on a routed level that keeps every untouched net's wires, at the top followed by the endpoint repair (delay cells and repeaters for the endpoints that repair leaves), then its final report, GDS and views (variant `eco`, which sign-off and the top use) |
 | `make handoff` | GDS, netlists, SPEF, SDC by mode, LEF and Liberty (SS, TT, FF) of both levels and the pin order files, for the frozen design and for the kit update, in `build/handoff/frozen/` and `build/handoff/kit/` with a manifest each |
 | `make kit-banned-cells`, `make kit-capacitance` | The kit update's banned cells and raised capacitance, derived from the installed kit |
 | `make banned-cells-partition`, `make banned-cells-top` | Count banned cells in a level's netlist |
-| `make partition-kit`, `make top-kit`, `make macro-places-partition`, `make macro-places-top` | The kit update's ECO on the frozen databases (variant `kit`, signed off by `signoff/*_eco.toml`), and the check that macros and the grid did not move |
+| `make partition-kit`, `make top-kit`, `make macro-places-partition`, `make macro-places-top` | The kit update's ECO on the frozen databases (variant `kit`, signed off by `signoff/*_eco.toml`; at the top followed by the endpoint repair), and the check that macros and the grid did not move |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's flow by stage |
 | `make partition-timing`, `make top-timing` | Placed timing reports |
 | `make partition-picture`, `make top-picture` | Layout pictures |
