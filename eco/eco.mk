@@ -50,12 +50,9 @@ TOP_FROZEN_VARIANT ?= $(if $(wildcard $(TOP_WORK)/results/asap7/bergamot_grf/eco
 TOP_FROZEN = $(TOP_WORK)/results/asap7/bergamot_grf/$(TOP_FROZEN_VARIANT)
 TOP_KIT = $(TOP_WORK)/results/asap7/bergamot_grf/kit
 TOP_KIT_VIEWS ?= $(abspath $(PARTITION_KIT))
-TOP_KIT_STAMP = $(TOP_KIT)/kit.$(shell cat flow/bergamot_grf/kit_eco.tcl $(KIT_SCRIPTS) $(TOP_ENDPOINT_SCRIPTS) | sha1sum | cut -c1-16)
+TOP_KIT_STAMP = $(TOP_KIT)/kit.$(shell cat flow/bergamot_grf/kit_eco.tcl $(KIT_SCRIPTS) | sha1sum | cut -c1-16)
+TOP_KIT_ENDPOINT_STAMP = $(TOP_KIT)/endpoints.$(shell cat $(TOP_ENDPOINT_SCRIPTS) flow/route_procs.tcl | sha1sum | cut -c1-16)
 
-# After the stage, the endpoint repair works setup endpoints under 5 ps and
-# hold endpoints under -3 ps in the stage's two-corner reading, which reads
-# hold on the EU inputs about 5 ps under sign-off's and setup on output
-# paths a few ps over it (runs/release.rst, run t35).
 $(TOP_KIT_STAMP): $(TOP_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 	rm -rf $(TOP_KIT)
 	mkdir -p $(TOP_KIT)
@@ -65,7 +62,20 @@ $(TOP_KIT_STAMP): $(TOP_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 	  run RUN_SCRIPT=flow/bergamot_grf/kit_eco.tcl RUN_LOG_NAME_STEM=6_0_kit
 	cp $(TOP_KIT)/6_1_fill.odb $(TOP_KIT)/6_1_kit_repaired.odb
 	cp $(TOP_KIT)/6_1_fill.sdc $(TOP_KIT)/6_1_kit_repaired.sdc
-	$(TOP_FLOW) $(KIT_FLOW_SETTINGS) PARTITION_VIEWS=$(TOP_KIT_VIEWS) ENDPOINT_INPUT=6_1_kit_repaired ENDPOINT_SETUP_TARGET=5 ENDPOINT_HOLD_TARGET=-3 \
+	touch $@
+
+# After the stage, the endpoint repair works setup endpoints under 5 ps and
+# hold endpoints under -3 ps in the stage's two-corner reading, which reads
+# hold on the EU inputs about 5 ps under sign-off's and setup on output
+# paths a few ps over it. The placement estimate of the long nets there
+# lies far from their routes, so repeaters are judged by routed wire delay
+# (over 30 ps), and a hold endpoint whose setup cannot pay for a delay cell
+# may swap flavours while its setup stays at 5 ps or more. Its stamp follows
+# its own scripts, so a change to them does not run the kit stage again.
+$(TOP_KIT_ENDPOINT_STAMP): $(TOP_KIT_STAMP)
+	rm -f $(TOP_KIT)/endpoints.*
+	$(TOP_FLOW) $(KIT_FLOW_SETTINGS) PARTITION_VIEWS=$(TOP_KIT_VIEWS) ENDPOINT_INPUT=6_1_kit_repaired \
+	  ENDPOINT_SETUP_TARGET=5 ENDPOINT_HOLD_TARGET=-3 ENDPOINT_WIRE_DELAY=30 ENDPOINT_SWAP_FLOOR=5 \
 	  run RUN_SCRIPT=flow/bergamot_grf/endpoints.tcl RUN_LOG_NAME_STEM=6_0_endpoints
 	@$(call endpoint_log_checks,$(TOP_WORK)/logs/asap7/bergamot_grf/kit/6_0_endpoints.log)
 	cp $(TOP_KIT)/6_1_fill.sdc $(TOP_KIT)/6_final.sdc
@@ -76,7 +86,7 @@ top-kit: partition-kit-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-kit-stage
 
-top-kit-stage: $(TOP_KIT_STAMP)
+top-kit-stage: $(TOP_KIT_ENDPOINT_STAMP)
 
 # macro places
 # Sign-off's [frozen] table cannot name the macros, so this compares them

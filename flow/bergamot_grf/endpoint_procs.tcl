@@ -264,6 +264,43 @@ proc long_path_net {endpoint min_length tried} {
   return $longest
 }
 
+# The loads of a driver's net that lie beyond half of length from it, and
+# the point halfway from the driver to their middle, where a repeater for
+# them stands.
+proc repeater_site {driver length} {
+  set net [[sta::sta_to_db_pin $driver] getNet]
+  lassign [endpoint_pin_xy $driver] dx dy
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
+      lappend loads $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
+      lappend loads $bterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set count [llength $loads]
+  return [list $loads [expr {($dx + $sum_x / $count) / 2}] [expr {($dy + $sum_y / $count) / 2}]]
+}
+
 proc mend_long_setup_nets {target min_length cells hold_floor spef before} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
@@ -286,37 +323,8 @@ proc mend_long_setup_nets {target min_length cells hold_floor spef before} {
       set net [[sta::sta_to_db_pin $driver] getNet]
       set net_name [$net getName]
       dict set tried $net_name 1
-      lassign [endpoint_pin_xy $driver] dx dy
-      set loads {}
-      set sum_x 0
-      set sum_y 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-          lassign [[$iterm getInst] getLocation] x y
-        }
-        if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
-          lappend loads $iterm
-          incr sum_x $x
-          incr sum_y $y
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($x - $dx) + abs($y - $dy) > $length / 2} {
-          lappend loads $bterm
-          incr sum_x $x
-          incr sum_y $y
-        }
-      }
+      lassign [repeater_site $driver $length] loads x y
       set count [llength $loads]
-      set x [expr {($dx + $sum_x / $count) / 2}]
-      set y [expr {($dy + $sum_y / $count) / 2}]
       # the net as it stands, on the estimate
       endpoint_parasitics $spef $before [list $net_name]
       set estimated [endpoint_slack $endpoint max]
@@ -349,6 +357,164 @@ proc mend_long_setup_nets {target min_length cells hold_floor spef before} {
     }
     if {$added} {
       utl::info FLW 995 "$name: $added repeaters, setup from [format %.1f $start_setup] to [format %.1f [endpoint_slack $endpoint max]] ps with the new nets on the estimate"
+      incr mended
+    }
+  }
+  return $mended
+}
+
+# the data part of an endpoint's worst path at one check, as {driver load}
+# pairs of pins from the endpoint back; launched is set when the path starts
+# at a register
+proc path_net_pairs {endpoint min_max launched_var} {
+  upvar $launched_var launched
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach end [find_timing_paths -to $endpoint -path_delay $min_max -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [$end slack] < [lindex $worst 0]} {
+        set worst [list [$end slack] [[$end path] pins]]
+      }
+    }
+  }
+  set pins {}
+  set launched 0
+  foreach pin [lindex $worst 1] {
+    if {[get_property $pin is_register_clock]} {
+      set launched 1
+      break
+    }
+    lappend pins $pin
+  }
+  set pairs {}
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+    set driver [lindex $pins [expr {$index + 1}]]
+    if {![$driver is_top_level_port] && [get_property $driver direction] eq "output"} {
+      lappend pairs [list $driver [lindex $pins $index]]
+    }
+  }
+  return $pairs
+}
+
+proc pin_late_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# After the kit update's stage the placement estimate of a long net lies far
+# from its route, on both sides, so a repeater cannot be judged on it: a
+# repeater that the estimate put 45 ps ahead gained 5 ps once routed, and
+# the estimate saw no gain on a net whose route took 45 ps. Each setup
+# endpoint under target ps whose path starts at a register therefore takes a
+# repeater (cell) on each net of its worst path whose routed wire, from the
+# driver's output to the path's load, takes over min_delay ps, two at most,
+# the slowest first; a repeater that takes the endpoint's hold under
+# hold_floor ps comes out again.
+proc repeat_slow_wires {target min_delay cell hold_floor spef before} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mended 0
+  set tried {}
+  foreach entry [failing_endpoints max $target 20] {
+    lassign $entry name - endpoint
+    set start_setup [endpoint_slack $endpoint max]
+    if {$start_setup eq "" || $start_setup >= $target} {
+      continue
+    }
+    set slow {}
+    foreach pair [path_net_pairs $endpoint max launched] {
+      lassign $pair driver load
+      set net_name [[[sta::sta_to_db_pin $driver] getNet] getName]
+      set wire [expr {[pin_late_arrival $load] - [pin_late_arrival $driver]}]
+      if {$wire > $min_delay && ![dict exists $tried $net_name]} {
+        lappend slow [list $wire $driver $load $net_name]
+      }
+    }
+    if {!$launched} {
+      continue
+    }
+    set added 0
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $slow] 0 1] {
+      lassign $candidate wire driver load net_name
+      dict set tried $net_name 1
+      lassign [endpoint_pin_xy $driver] dx dy
+      lassign [endpoint_pin_xy $load] lx ly
+      set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      lassign [repeater_site $driver $length] loads x y
+      set net [[sta::sta_to_db_pin $driver] getNet]
+      set buffer [endpoint_buffer $net $loads $cell $x $y endpoint_repeater]
+      endpoint_parasitics $spef $before
+      set hold [endpoint_slack $endpoint min]
+      if {$hold ne "" && $hold < $hold_floor} {
+        endpoint_unbuffer $buffer
+        endpoint_parasitics $spef $before
+        utl::warn FLW 996 "$name: a repeater on $net_name would take hold to [format %.1f $hold] ps"
+        continue
+      }
+      utl::info FLW 997 "$name: [$buffer getName] ($cell) at [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] um on $net_name,\
+ whose routed wire took [format %.1f $wire] ps over [format %.1f [expr {$length / double($dbu)}]] um, drives [llength $loads] of its loads"
+      incr added
+    }
+    if {$added} {
+      utl::info FLW 995 "$name: $added repeaters, setup from [format %.1f $start_setup] to [format %.1f [endpoint_slack $endpoint max]] ps with the new nets on the estimate"
+      incr mended
+    } else {
+      utl::warn FLW 988 "$name: setup [format %.1f $start_setup] ps, and no wire of its path that this stage has not tried takes over $min_delay ps"
+    }
+  }
+  return $mended
+}
+
+# Hold endpoints still under target ps after the delay cells: buffers and
+# inverters on the worst hold path move to their next slower flavour (SLVT
+# to LVT, LVT to RVT), nearest the endpoint first, one at a time, each kept
+# while it raises the endpoint's hold and leaves its setup at setup_floor ps
+# or more. Flavour twins share their outline and pins, so the nets keep
+# their wires. A path whose setup cannot pay for a whole delay cell can pay
+# for such a swap, about 2.5 ps at FF for 7.5 ps at SS.
+proc swap_hold_endpoints {target setup_floor} {
+  set db [ord::get_db]
+  set mended 0
+  foreach entry [failing_endpoints min $target 50] {
+    lassign $entry name - pin
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set hold [endpoint_slack $pin min]
+    set setup [endpoint_slack $pin max]
+    if {$hold eq "" || $hold >= $target} {
+      continue
+    }
+    set start_hold $hold
+    set start_setup $setup
+    set swapped {}
+    foreach pair [path_net_pairs $pin min launched] {
+      set inst [sta::sta_to_db_inst [[lindex $pair 0] instance]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^((?:BUF|INV)\S*)_ASAP7_75t_(SL|L)$} $master -> stem flavour]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}_ASAP7_75t_[dict get {SL L L R} $flavour]]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster $twin
+      set new_hold [endpoint_slack $pin min]
+      set new_setup [endpoint_slack $pin max]
+      if {$new_setup < $setup_floor || $new_hold <= $hold} {
+        $inst swapMaster $old
+        continue
+      }
+      lappend swapped "[$inst getName] $master to [$twin getName]"
+      set hold $new_hold
+      set setup $new_setup
+      if {$hold >= $target} {
+        break
+      }
+    }
+    set hold [endpoint_slack $pin min]
+    set setup [endpoint_slack $pin max]
+    utl::info FLW 998 "$name: [llength $swapped] cells to a slower flavour ([join $swapped {, }]), hold from [format %.1f $start_hold] to [format %.1f $hold] ps,\
+ setup from [format %.1f $start_setup] to [format %.1f $setup] ps"
+    if {[llength $swapped]} {
       incr mended
     }
   }
@@ -395,10 +561,21 @@ proc endpoint_eco {setup_target hold_target routed_db spef_stem reread} {
   remove_fillers
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
   global_route -start_incremental
-  set long [mend_long_setup_nets $setup_target 40 {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 0 $spef $before]
+  # A level may judge repeaters by routed wire delay (::endpoint_wire_delay,
+  # ps) and let hold endpoints that take no more delay cells swap flavours
+  # (::endpoint_swap_floor, the setup floor in ps for such swaps).
+  if {[info exists ::endpoint_wire_delay]} {
+    set long [repeat_slow_wires $setup_target $::endpoint_wire_delay BUFx12f_ASAP7_75t_L 0 $spef $before]
+  } else {
+    set long [mend_long_setup_nets $setup_target 40 {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 0 $spef $before]
+  }
   set delayed [mend_hold_endpoints $hold_target 10 BUFx2_ASAP7_75t_L $spef $before]
-  utl::info FLW 992 "$long setup endpoints took a repeater, $delayed hold endpoints took delay cells"
-  if {$long + $delayed == 0} {
+  set swapped 0
+  if {[info exists ::endpoint_swap_floor]} {
+    set swapped [swap_hold_endpoints $hold_target $::endpoint_swap_floor]
+  }
+  utl::info FLW 992 "$long setup endpoints took a repeater, $delayed hold endpoints took delay cells, $swapped swapped flavours"
+  if {$long + $delayed + $swapped == 0} {
     return 0
   }
 
@@ -415,5 +592,5 @@ proc endpoint_eco {setup_target hold_target routed_db spef_stem reread} {
   extract_routed $routed_db ${spef_stem}_repaired.spef
   eval $reread
   endpoint_report "after the endpoint repair"
-  return [expr {$long + $delayed}]
+  return [expr {$long + $delayed + $swapped}]
 }

@@ -43,6 +43,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# ENDPOINT_WIRE_DELAY and ENDPOINT_SWAP_FLOOR, where given, turn on the
+# repeaters judged by routed wire delay and the flavour swaps for hold.
+if {[env_var_exists_and_non_empty ENDPOINT_WIRE_DELAY]} {
+  set ::endpoint_wire_delay $::env(ENDPOINT_WIRE_DELAY)
+}
+if {[env_var_exists_and_non_empty ENDPOINT_SWAP_FLOOR]} {
+  set ::endpoint_swap_floor $::env(ENDPOINT_SWAP_FLOOR)
+}
 set fill $::env(RESULTS_DIR)/6_1_fill.odb
 if {![endpoint_eco $::env(ENDPOINT_SETUP_TARGET) $::env(ENDPOINT_HOLD_TARGET) $fill $::env(OBJECTS_DIR)/6_0_endpoints endpoint_port_budgets]} {
   file copy -force $::env(RESULTS_DIR)/$::env(ENDPOINT_INPUT).odb $fill
