@@ -67,15 +67,15 @@ $(TOP_KIT_STAMP): $(TOP_FROZEN)/6_final.odb $(KIT_RULES) $(KIT_ESTIMATES)
 # After the stage, the endpoint repair works setup endpoints under 5 ps and
 # hold endpoints under -3 ps in the stage's two-corner reading, which reads
 # hold on the EU inputs about 5 ps under sign-off's and setup on output
-# paths a few ps over it. The placement estimate of the long nets there
-# lies far from their routes, so repeaters are judged by routed wire delay
-# (over 30 ps), and a hold endpoint whose setup cannot pay for a delay cell
-# may swap flavours while its setup stays at 5 ps or more. Its stamp follows
-# its own scripts, so a change to them does not run the kit stage again.
+# paths a few ps over it. A failing setup path loses the buffers that stand
+# more than 40 um off its way, in place of repeaters, and a hold endpoint
+# whose setup cannot pay for a delay cell may swap flavours while its setup
+# stays at 0 ps or more. Its stamp follows its own scripts, so a change to
+# them does not run the kit stage again.
 $(TOP_KIT_ENDPOINT_STAMP): $(TOP_KIT_STAMP)
 	rm -f $(TOP_KIT)/endpoints.*
 	$(TOP_FLOW) $(KIT_FLOW_SETTINGS) PARTITION_VIEWS=$(TOP_KIT_VIEWS) ENDPOINT_INPUT=6_1_kit_repaired \
-	  ENDPOINT_SETUP_TARGET=5 ENDPOINT_HOLD_TARGET=-3 ENDPOINT_WIRE_DELAY=30 ENDPOINT_SWAP_FLOOR=5 \
+	  ENDPOINT_SETUP_TARGET=5 ENDPOINT_HOLD_TARGET=-3 ENDPOINT_DETOUR=40 ENDPOINT_SWAP_FLOOR=0 \
 	  run RUN_SCRIPT=flow/bergamot_grf/endpoints.tcl RUN_LOG_NAME_STEM=6_0_endpoints
 	@$(call endpoint_log_checks,$(TOP_WORK)/logs/asap7/bergamot_grf/kit/6_0_endpoints.log)
 	cp $(TOP_KIT)/6_1_fill.sdc $(TOP_KIT)/6_final.sdc

@@ -395,68 +395,74 @@ proc path_net_pairs {endpoint min_max launched_var} {
   return $pairs
 }
 
-proc pin_late_arrival {pin} {
-  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
 
-# After the kit update's stage the placement estimate of a long net lies far
-# from its route, on both sides, so a repeater cannot be judged on it: a
-# repeater that the estimate put 45 ps ahead gained 5 ps once routed, and
-# the estimate saw no gain on a net whose route took 45 ps. Each setup
-# endpoint under target ps whose path starts at a register therefore takes a
-# repeater (cell) on each net of its worst path whose routed wire, from the
-# driver's output to the path's load, takes over min_delay ps, two at most,
-# the slowest first; a repeater that takes the endpoint's hold under
-# hold_floor ps comes out again.
-proc repeat_slow_wires {target min_delay cell hold_floor spef before} {
+# A buffer that stands well off the way from its driver to its load makes
+# the path go out and back: after the repair rounds move a synchronizer's
+# second stage beside its first, the buffers that once led its output from
+# its old place to its loads still lead north and then back south, and a
+# repeater on such a path gains nothing once routed. Each setup endpoint
+# under target ps whose path starts at a register loses such buffers, one at
+# a time, the largest detour first: a buffer with one load, on a net with one
+# load, whose way from its driver through it to its load runs more than
+# detour um longer than the straight way, as long as that straight way is
+# max_length um or less.
+proc bypass_detour_buffers {target detour max_length spef before} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
-  set tried {}
   foreach entry [failing_endpoints max $target 20] {
     lassign $entry name - endpoint
     set start_setup [endpoint_slack $endpoint max]
     if {$start_setup eq "" || $start_setup >= $target} {
       continue
     }
-    set slow {}
-    foreach pair [path_net_pairs $endpoint max launched] {
-      lassign $pair driver load
-      set net_name [[[sta::sta_to_db_pin $driver] getNet] getName]
-      set wire [expr {[pin_late_arrival $load] - [pin_late_arrival $driver]}]
-      if {$wire > $min_delay && ![dict exists $tried $net_name]} {
-        lappend slow [list $wire $driver $load $net_name]
+    set removed {}
+    while {[llength $removed] < 8} {
+      set best ""
+      foreach pair [path_net_pairs $endpoint max launched] {
+        set inst [sta::sta_to_db_inst [[lindex $pair 0] instance]]
+        if {!$launched || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0
+            || [llength [$in_net getITerms]] != 2 || [llength [$in_net getBTerms]] != 0} {
+          continue
+        }
+        set driver [$in_net getFirstOutput]
+        set load ""
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            set load $iterm
+          }
+        }
+        if {$driver eq "NULL" || $load eq ""} {
+          continue
+        }
+        lassign [$driver getAvgXY] - dx dy
+        lassign [$inst getLocation] bx by
+        lassign [$load getAvgXY] - lx ly
+        set straight [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        set through [expr {abs($bx - $dx) + abs($by - $dy) + abs($lx - $bx) + abs($ly - $by)}]
+        if {$through - $straight > $detour * $dbu && $straight <= $max_length * $dbu
+            && ($best eq "" || $through - $straight > [lindex $best 1])} {
+          set best [list $inst [expr {$through - $straight}] $straight]
+        }
       }
-    }
-    if {!$launched} {
-      continue
-    }
-    set added 0
-    foreach candidate [lrange [lsort -real -decreasing -index 0 $slow] 0 1] {
-      lassign $candidate wire driver load net_name
-      dict set tried $net_name 1
-      lassign [endpoint_pin_xy $driver] dx dy
-      lassign [endpoint_pin_xy $load] lx ly
-      set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
-      lassign [repeater_site $driver $length] loads x y
-      set net [[sta::sta_to_db_pin $driver] getNet]
-      set buffer [endpoint_buffer $net $loads $cell $x $y endpoint_repeater]
+      if {$best eq ""} {
+        break
+      }
+      lassign $best inst saved straight
+      lappend removed "[$inst getName] ([format %.0f [expr {$saved / double($dbu)}]] um)"
+      bypass_buffer $inst
       endpoint_parasitics $spef $before
-      set hold [endpoint_slack $endpoint min]
-      if {$hold ne "" && $hold < $hold_floor} {
-        endpoint_unbuffer $buffer
-        endpoint_parasitics $spef $before
-        utl::warn FLW 996 "$name: a repeater on $net_name would take hold to [format %.1f $hold] ps"
-        continue
-      }
-      utl::info FLW 997 "$name: [$buffer getName] ($cell) at [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] um on $net_name,\
- whose routed wire took [format %.1f $wire] ps over [format %.1f [expr {$length / double($dbu)}]] um, drives [llength $loads] of its loads"
-      incr added
     }
-    if {$added} {
-      utl::info FLW 995 "$name: $added repeaters, setup from [format %.1f $start_setup] to [format %.1f [endpoint_slack $endpoint max]] ps with the new nets on the estimate"
+    if {[llength $removed]} {
+      utl::info FLW 997 "$name: [llength $removed] buffers off the way taken out ([join $removed {, }]);\
+ setup [format %.1f $start_setup] ps before"
       incr mended
     } else {
-      utl::warn FLW 988 "$name: setup [format %.1f $start_setup] ps, and no wire of its path that this stage has not tried takes over $min_delay ps"
+      utl::warn FLW 988 "$name: setup [format %.1f $start_setup] ps, and no buffer of its path stands $detour um off the way"
     }
   }
   return $mended
@@ -561,11 +567,12 @@ proc endpoint_eco {setup_target hold_target routed_db spef_stem reread} {
   remove_fillers
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
   global_route -start_incremental
-  # A level may judge repeaters by routed wire delay (::endpoint_wire_delay,
-  # ps) and let hold endpoints that take no more delay cells swap flavours
-  # (::endpoint_swap_floor, the setup floor in ps for such swaps).
-  if {[info exists ::endpoint_wire_delay]} {
-    set long [repeat_slow_wires $setup_target $::endpoint_wire_delay BUFx12f_ASAP7_75t_L 0 $spef $before]
+  # A level may take buffers off the way out of failing setup paths in place
+  # of repeaters (::endpoint_detour, um), and let hold endpoints that take
+  # no more delay cells swap flavours (::endpoint_swap_floor, the setup
+  # floor in ps for such swaps).
+  if {[info exists ::endpoint_detour]} {
+    set long [bypass_detour_buffers $setup_target $::endpoint_detour 120 $spef $before]
   } else {
     set long [mend_long_setup_nets $setup_target 40 {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 0 $spef $before]
   }
@@ -574,7 +581,7 @@ proc endpoint_eco {setup_target hold_target routed_db spef_stem reread} {
   if {[info exists ::endpoint_swap_floor]} {
     set swapped [swap_hold_endpoints $hold_target $::endpoint_swap_floor]
   }
-  utl::info FLW 992 "$long setup endpoints took a repeater, $delayed hold endpoints took delay cells, $swapped swapped flavours"
+  utl::info FLW 992 "$long setup endpoints took repeaters or lost buffers, $delayed hold endpoints took delay cells, $swapped swapped flavours"
   if {$long + $delayed + $swapped == 0} {
     return 0
   }

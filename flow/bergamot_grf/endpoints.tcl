@@ -43,10 +43,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# ENDPOINT_WIRE_DELAY and ENDPOINT_SWAP_FLOOR, where given, turn on the
-# repeaters judged by routed wire delay and the flavour swaps for hold.
-if {[env_var_exists_and_non_empty ENDPOINT_WIRE_DELAY]} {
-  set ::endpoint_wire_delay $::env(ENDPOINT_WIRE_DELAY)
+# ENDPOINT_DETOUR and ENDPOINT_SWAP_FLOOR, where given, turn on the removal
+# of buffers off the way of failing setup paths and the flavour swaps for
+# hold.
+if {[env_var_exists_and_non_empty ENDPOINT_DETOUR]} {
+  set ::endpoint_detour $::env(ENDPOINT_DETOUR)
 }
 if {[env_var_exists_and_non_empty ENDPOINT_SWAP_FLOOR]} {
   set ::endpoint_swap_floor $::env(ENDPOINT_SWAP_FLOOR)
