@@ -1101,13 +1101,16 @@ judged on the placement estimate against the same net unbuffered. The
 targets are 0 ps of setup and hold after the rounds, and 5 ps of setup and
 -3 ps of hold after the kit update's stage, in the flow's two-corner reading,
 which reads hold on the EU inputs about 5 ps under sign-off's and setup on
-output paths a few ps over it. After the kit update's stage the estimate of
-the long nets on the output path from EU3's reset synchronizer lies far
-from their routes, so there a repeater goes on each net of the path whose
-routed wire takes over 30 ps, two at most, and a hold endpoint whose setup
-cannot pay for a delay cell moves buffers of its path to the next slower
-flavour (about 2.5 ps at FF for 7.5 ps at SS) while its setup stays at 5 ps
-or more. Only the new cells move, and only their nets are routed again.
+output paths a few ps over it. After the kit update's stage a failing setup
+path instead loses the buffers that stand more than 40 um off its way (one
+load, on a net of one load, where the straight way is 120 um or less): the
+path from EU3's reset synchronizer, whose second stage the rounds move
+beside its first, still runs north through the buffers that served the
+stage's old place and back south, and repeaters on it gained nothing once
+routed. A hold endpoint whose setup cannot pay for a delay cell there moves
+buffers of its path to the next slower flavour (about 2 ps at FF for 7 ps at
+SS) while its setup stays at 0 ps or more. Only the new cells move, and only
+their nets are routed again.
 
 Main sizes and margins
 ======================
