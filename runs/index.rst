@@ -1225,13 +1225,46 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 24,732 placed
      - 87.6%
+   * - p31
+     - ``grf_partition``
+     - ``8125358``
+     - ``make signoff`` from an empty build folder on a new machine: p30's scripts, p30's figures (round 1 setup +20.1, hold -1.1 ps, port registers -28.7 to +39.9 ps); sign-off PASS at setup +20.4 ps, hold +6.3 ps; kit update p31kit PASS at setup +14.5 ps
+     - +20.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 48,084 placed
+     - not measured
+   * - t36
+     - ``bergamot_grf``
+     - ``8125358``, ``29c7a72``
+     - t35's stages and rounds again in the same run (same figures), then the endpoint repair: one BUFx2 delay cell on ``eu1_issue_thread[0]`` into partition 1 (hold -9.1 to +0.2 ps in the stage), 2 nets routed again; sign-off PASS, hold +4.5 ps at FF in func and +2.5 ps in shift
+     - +6.3
+     - 0
+     - +2.5 (shift, FF)
+     - 0
+     - 0
+     - 24,733 placed
+     - not measured
+   * - t36kit
+     - ``bergamot_grf``
+     - ``26ab212``
+     - kit update on t36 within ``make signoff`` (875 cells added), then its endpoint repair run again by ``make top-kit-stage``: three buffers off the way taken out of the path from EU3's reset synchronizer to ``eu3_issue_ready`` (t35kit: -6.3 ps), two buffers of ``eu1_issue_thread[0]``'s path moved to RVT; sign-off PASS, hold +2.0 ps at FF in func and +1.9 ps in shift
+     - +3.0
+     - 0
+     - +1.9 (shift, FF)
+     - 0
+     - 0
+     - 25,605 placed
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). Its ``grf_partition`` and ``grf_partition_eco``
-rows come from p30 and p30kit (SIGNOFF PASS, in ``make signoff`` at
-``5295698``), its ``bergamot_grf`` rows from t35 (SIGNOFF FAIL on one EU input's hold at
-FF, at ``23e1b6a``), and its ``bergamot_grf_eco`` rows from t35kit (SIGNOFF
-FAIL, see runs/release.rst, run t35).
+rows come from p31 and p31kit (SIGNOFF PASS, the same figures as p30 and
+p30kit), its ``bergamot_grf`` rows from t36 and its ``bergamot_grf_eco``
+rows from t36kit (both SIGNOFF PASS, see runs/release.rst, runs p31, t36 and
+t36kit).
 
 Records:
 
@@ -1242,4 +1275,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches; then t35 and t35kit on EU3's reset synchronizer.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches; then t35 and t35kit on EU3's reset synchronizer; then p31, t36 and t36kit, ``make signoff`` from an empty build folder with the endpoint repair.

@@ -1,12 +1,12 @@
 name,figure,value
 bergamot_grf,bench_read_latency_cycles,5
 bergamot_grf,bench_reads_per_eu_cycle,1.892
-bergamot_grf,cell_area_um2,2698.19
+bergamot_grf,cell_area_um2,2698.26
 bergamot_grf,core_area_um2,187382
 bergamot_grf,die_area_um2,187596
 bergamot_grf,excepted_endpoints,32
 bergamot_grf,exceptions,4
-bergamot_grf,hold_slack_ns,-0.005233
+bergamot_grf,hold_slack_ns,0.00251
 bergamot_grf,max_delays_ns,3.5
 bergamot_grf,period_ns,1
 bergamot_grf,power_mw,447.322
@@ -16,19 +16,19 @@ bergamot_grf,timed_endpoints,18404
 bergamot_grf,wire_length_um,242103
 bergamot_grf_eco,bench_read_latency_cycles,5
 bergamot_grf_eco,bench_reads_per_eu_cycle,1.892
-bergamot_grf_eco,cell_area_um2,2762.28
+bergamot_grf_eco,cell_area_um2,2761.44
 bergamot_grf_eco,core_area_um2,187382
 bergamot_grf_eco,die_area_um2,187596
 bergamot_grf_eco,excepted_endpoints,32
 bergamot_grf_eco,exceptions,4
-bergamot_grf_eco,hold_slack_ns,0.000744
+bergamot_grf_eco,hold_slack_ns,0.00185
 bergamot_grf_eco,max_delays_ns,3.5
 bergamot_grf_eco,period_ns,1
-bergamot_grf_eco,power_mw,450.861
-bergamot_grf_eco,setup_slack_ns,-0.006306
+bergamot_grf_eco,power_mw,450.86
+bergamot_grf_eco,setup_slack_ns,0.003003
 bergamot_grf_eco,synth_cells,8490
 bergamot_grf_eco,timed_endpoints,18404
-bergamot_grf_eco,wire_length_um,242816
+bergamot_grf_eco,wire_length_um,242581
 grf_partition,bench_read_latency_cycles,5
 grf_partition,bench_reads_per_eu_cycle,1.892
 grf_partition,cell_area_um2,6933.31

@@ -10,147 +10,114 @@ one hardened partition, `grf_partition` (233 x 172 um, eight 64x256 SRAMs
 each), around a central spine, with the send-return unit (four 64x64 two-port
 SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
-![Top level after routing and its repair stage, run t33](runs/pictures/bergamot_grf_t33_routed.png)
+![Top level after routing, its repair rounds and the endpoint repair, run t36](runs/pictures/bergamot_grf_t36_routed.png)
 
 ## Status
 
-The design at this commit is not signed off as a whole. The RTL changed at
-`3b5e8d0` (the check stage's rule against a late-read wait, see RTL freeze)
-and is frozen at `318f020`. Its partition is signed off: run p30 (`make
-signoff THREADS=12 SIGNOFF_FLAGS=--record`, partition stages at `31e9860`
-and `5295698`) gave SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed,
-with setup +20.4 ps at SS, hold +6.3 ps at SS and +8.8 ps at FF, and the port
-registers' clock within 33.4 ps of their mean. Two flow changes made the
-partition converge: the tree stage gives leaves that hold late port
-registers a branch of their own, fed earlier (the south-west corner's
-operand registers went from +47 to about +5 ps in the estimate), and the
-repair stage changes the tree only in its first round and only for port
-registers past its 43 ps (p29's rounds had taken the latest port register
-from +50.3 to +114.9 ps). The partition's kit update is signed off too
-(p30kit: SIGNOFF PASS on `signoff/grf_partition_eco.toml`, 28 passed, setup
-+14.5 ps at SS, hold +8.4 ps at SS and +10.0 ps at FF). The top on the new
-RTL is not. Run t35 (repair stage at `23e1b6a` on t34's routed database)
-moved EU3's reset synchronizer's second stage, whose 67 um of M3 clock wire
-had put it 67.5 ps after the port registers' mean at FF in t34, beside its
-first stage and onto that stage's clock. Sign-off on
-`signoff/bergamot_grf.toml` gave SIGNOFF FAIL, 28 passed, failed: slack.
-The port registers' window now passes at every corner (28.2 ps at SS, 10.4
-ps at TT, 23.2 ps at FF), setup is +6.3 ps at SS, and the one miss is hold
-at FF on one EU input, `eu1_issue_thread[0]` into partition 1: -4.8 ps in
-func and -5.2 ps in shift, on a path with 34.8 ps of setup slack at SS. The
-top's kit update of t35 (t35kit) fails sign-off too, 29 passed, on setup at
-SS on the path from EU3's synchronizer to `eu3_issue_ready[2]` (-6.3 ps);
-its hold passes (+0.7 ps worst). The project's checks ran on p30, p30kit,
-t35 and t35kit, one by one: every check passes except flat timing, which on
-t35 misses hold at the fast corner on the same EU input (-5.9 ps in func,
--6.3 ps in shift) and on t35kit misses setup on the same output path (-6.3
-ps) and hold on that EU input by -0.0 and -0.4 ps.
-See Open below and runs/release.rst, runs p30, t34 and t35.
+The design at this commit is signed off at both levels, frozen and after
+its kit update. The RTL is frozen at `318f020` (see RTL freeze). The runs
+are p31, t36 and t36kit: one `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+from an empty build folder at `8125358` on a new machine, with the endpoint
+repair (`2801539` to `29c7a72`) pulled in before the top's stages that read
+it. The partition's kit update and the frozen top ran within it; the top's
+kit update was stopped within it and its endpoint repair run again at
+`26ab212` by `make top-kit-stage THREADS=8`, then signed off and checked by
+hand with the same commands (runs/release.rst, runs p31, t36 and t36kit).
+The whole `make signoff` has therefore not run in one piece on `26ab212`.
 
-The function checks of the new RTL pass: sign-off's lock, design, bench,
-mutant and coverage checks at both levels, the twelve bench runs, and both
-protocol models with their seeded faults. The top's mutant 25 (an age bit
-of the reserved-candidate pick stuck at 1) is caught by the `banks` run's
-reserved-candidate part, and the partition's control mutant 102 (a
-same-register compare of the write arbiter) by the `drain` run's return
-beside write-buffer entries, so that sign-off's mutant checks at `0c262bf`
-caught every mutant at both levels.
-CI (`.ci/run` with an empty HOME on a clean clone) passed at `28d5c29`
-in 15 minutes, beside the top's kit sign-off run.
+- Partition p31: SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed:
+  setup +20.4 ps at SS, hold +6.3 ps at SS and +8.8 ps at FF, the port
+  registers within 33.4 ps of their mean (p30's figures again, on the same
+  scripts).
+- Partition kit update p31kit: SIGNOFF PASS on `signoff/grf_partition_eco.toml`,
+  28 passed: setup +14.5 ps at SS, hold +8.4 ps at SS and +10.0 ps at FF.
+- Top t36: SIGNOFF PASS on `signoff/bergamot_grf.toml`, 29 passed: setup
+  +6.3 ps at SS, hold +4.5 ps at FF in func and +2.5 ps in shift, the port
+  registers' window 28.2, 10.4 and 23.2 ps at SS, TT and FF. After the
+  repair rounds (t35's figures again), the endpoint repair put one BUFx2
+  delay cell in front of partition 1's `issue_thread[0]` pin, the hold miss
+  of t35 (-4.8 ps at FF).
+- Top kit update t36kit: SIGNOFF PASS on `signoff/bergamot_grf_eco.toml`,
+  30 passed: setup +3.0 ps at SS, hold +2.0 ps at FF in func and +1.9 ps in
+  shift, the port registers' window 23.8, 16.3 and 28.9 ps. Its endpoint
+  repair took three buffers out of the output path from EU3's reset
+  synchronizer to `eu3_issue_ready`, which had run north to where the
+  synchronizer's second stage once stood and back south (t35kit: -6.3 ps
+  at SS), and moved two buffers of `eu1_issue_thread[0]`'s path to RVT.
+- The project's checks on p31 and t36 (`make signoff-checks-frozen`) and on
+  p31kit and t36kit (`make signoff-checks-kit`) pass, run by hand after
+  the sign-off runs: floorplans, four-state reset, scan shift through all
+  24 chains, SLVT share, port-register clocks, banned cells (none at either
+  level), macro places and grid unchanged by the kit update, and flat timing
+  in every mode and corner (hold +3.4 ps on t36 and +0.9 ps on t36kit at the
+  fast corner in func).
 
-The last signed-off design is the RTL before `3b5e8d0` (`43d001d`), with
-the figures below from `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
-`d791dd3` on 2026-12-23 and both top sign-off runs made again at `1077874`.
-The table's layout, timing and power figures are also that design's.
-
-- Partition p26: SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed
-  (setup +30.6 ps at SS, hold +4.5 ps at FF, port skew 37.6 ps).
-- Partition kit update p26kit: SIGNOFF PASS on `signoff/grf_partition_eco.toml`,
-  28 passed (setup +11.1 ps at SS, hold +5.8 ps at FF, no banned cell).
-- Top t33: SIGNOFF PASS on `signoff/bergamot_grf.toml`. The repair stage
-  now fits the leaf buffers of late port registers by timing, which took
-  the port-register window from 57.6 ps (t32) to 30.7 ps at SS and 34.3 ps
-  at FF. Setup +8.8 ps at SS, hold +1.2 ps worst (shift, TT).
-- Top kit update t33kit: SIGNOFF PASS on `signoff/bergamot_grf_eco.toml`.
-  Its stage now reads the port budgets again on the extracted routes
-  before it repairs hold, which halved the cells it adds (978 against
-  1,808) and kept the EU inputs' setup (+8.6 ps at SS; t32kit -15.1 ps).
-  Port skew 40.2 ps worst (FF).
-- The project's checks on p26 and t33 and on p26kit and t33kit pass:
-  floorplans, four-state reset, scan shift through all 24 chains, SLVT
-  share, port-register clocks, banned cells (none at either level), macro
-  places and grid unchanged by the kit update, and flat timing in every
-  mode and corner.
+CI (`.ci/run` with an empty HOME on a clean clone) passed at `4a28528`
+in 14.6 minutes; the commits after it change records and documents only.
 
 The run records are in runs/release.rst (these runs and the empty-folder
-run before them) and runs/closure.rst (the runs before those), and every
+runs before them) and runs/closure.rst (the runs before those), and every
 run is in the table of runs/index.rst. Each row still open stands in
 `signoff/pending` with its figure and cause.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Reads per EU per cycle, sustained workload | at least 1.6 | 1.892 (sign-off bench and goal, both levels, CI at `8eac944`); 1.890 (`make bench`); reference model 1.896 and 1.903 (seeds 1 and 2) | `8eac944` |
-| Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p26) | p26 |
+| Reads per EU per cycle, sustained workload | at least 1.6 | 1.892 (sign-off bench and goal, both levels, p31 and t36); 1.890 (`make bench`); reference model 1.896 and 1.903 (seeds 1 and 2) | p31, t36, `8eac944` |
+| Request to operand, granted at once | at most 5 cycles | 5 (sign-off bench, p31) | p31 |
 | Scoreboard check and set | one cycle | one cycle, dependent request of the same thread in the next cycle checked by the bench (`dependent` run) | `7501ac6` |
-| Bench, coverage, mutants | sign-off bars | new RTL: bench 15 of 15 items, coverage 100% lines and branches (CI at `8eac944`); partition mutants 30 of 30 and 20 of 20 control, top mutants 30 of 30 and 20 of 20 control (mutant checks at `0c262bf`); gate-level bench not run on the new RTL (24 of 24 on p26 and t33) | `8eac944`, `0c262bf`, p26, t33 |
+| Bench, coverage, mutants | sign-off bars | bench 15 of 15 items, coverage 100% of 711 lines and 258 branches, top mutants 30 of 30 and 20 of 20 control, gate-level bench 24 of 24 (t36, t36kit); the partition's bench, coverage, mutant and gate-level bench checks pass (p31, p31kit) | p31, t36, t36kit |
 | Protocol models | pass within 5 minutes | both pass (message 3,483,216 states in 117 s, pipeline 1,463,800 in 159 s, two threads beside a layout run), every seeded fault caught, pipeline faults 9 and 10 (younger late read or load granted while the oldest ready head waits) included | `8d3bca4` |
-| Core clock, partition, func | 1.0 GHz, WNS >= 0 | +30.6 ps at SS, +126.7 ps at TT, +171.8 ps at FF (SIGNOFF PASS, p26); kit update with the raised capacitance +11.1, +122.1, +167.8 ps (SIGNOFF PASS, p26kit) | p26, p26kit, `d791dd3` |
-| Core clock, top, func | 1.0 GHz and 500 MHz | +8.8 ps at SS, +134.3 ps at TT, +182.3 ps at FF in func, +2.65 ns at SS in shift (SIGNOFF PASS, t33); kit update with the raised capacitance +8.6, +117.2, +166.2 ps (SIGNOFF PASS, t33kit) | t33, t33kit, `d791dd3` |
-| Partition utilization | 52% | 51.1% at sign-off after routing and repair (p26); core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p26 |
-| Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t33 |
-| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS (p26; p26kit the same); top 1.18% on VDD and 1.98% on VSS, fed from the bump points (t33; t33kit the same); summed over the two levels 1.56% on VDD and 2.35% on VSS, under 3% per rail | p26, t33 |
-| Register arrival at port registers | within 50 ps of the mean | partition 37.6 ps at SS (p26), 37.9 ps with the raised capacitance (p26kit); top 30.7 ps at SS, 26.6 ps at TT, 34.3 ps at FF on 275 port registers (t33; t32: 57.6 ps at SS); kit update 31.2, 32.4 and 39.8 ps (t33kit) | p26, p26kit, t33, t33kit |
-| Hold | 8 ps uncertainty, every corner | partition +16.4 ps at SS, +14.4 ps at TT, +4.5 ps at FF (p26), +20.5, +16.4, +5.8 ps (p26kit); top +28.3, +16.9, +9.8 ps in func and +4.1, +1.2, +1.7 ps in shift (t33); kit update +28.7, +17.1, +3.4 ps in func and +8.1, +4.5, +3.0 ps in shift (t33kit) | p26, p26kit, t33, t33kit |
-| Clock slew | 60 ps at TT | partition 47.5 ps (p26), 50.2 ps (p26kit); top 37.1 ps (t33), 39.7 ps (t33kit) | p26, p26kit, t33, t33kit |
-| Slew and capacitance | 320 ps | both levels pass; top worst 243.4 ps at SS (t33), 266.8 ps with the raised capacitance (t33kit; t31kit: 333.8 ps) | p26, t33, t33kit |
-| Routing, DRC, LVS | no violations | both levels routed with no violations, DRC 3 of 3 and LVS 7 of 7 pass at sign-off (p26, p26kit, t33, t33kit) | p26, p26kit, t33, t33kit |
-| SLVT share | at most 35% per level | partition 16.7% of 49,099 cells, no SLVT scan flop; top 3.0% of 23,422 cells, none of 2,086 scan flops SLVT (project's check on p26 and t33; t33kit 3.0% of 24,400) | p26, t33 |
-| Cells, all levels | about 110,000 | partition 49,099 placed standard cells after its repair stage, 38,089 after synthesis (p26); top 23,422 (t33); about 220,000 in all (limits_planned_cells) | p26, t33 |
+| Core clock, partition, func | 1.0 GHz, WNS >= 0 | +20.4 ps at SS, +114.1 ps at TT, +161.6 ps at FF (SIGNOFF PASS, p31); kit update with the raised capacitance +14.5, +109.8, +157.4 ps (SIGNOFF PASS, p31kit) | p31, p31kit |
+| Core clock, top, func | 1.0 GHz and 500 MHz | +6.3 ps at SS, +83.1 ps at TT, +116.7 ps at FF in func, +2.64 ns at SS in shift (SIGNOFF PASS, t36); kit update with the raised capacitance +3.0, +120.3, +171.8 ps (SIGNOFF PASS, t36kit) | t36, t36kit |
+| Partition utilization | 52% | 49.8% of the core with macros at placement (floorplan check, p31); core 228.6 x 167.7 um (38,335 um2 of rows), die 233 x 172 um | p31 |
+| Channels between partitions | at most 12 um | 12.00 um spine, 11.94 and 11.55 um column gaps (floorplan check) | t36 |
+| Static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.38% on VDD and 0.37% on VSS (p31; p31kit the same); top 1.18% on VDD and 1.98% on VSS, fed from the bump points (t36; t36kit 1.18% and 1.99%); summed over the two levels 1.56% on VDD and 2.35% on VSS (t36kit 2.35%), under 3% per rail | p31, t36, t36kit |
+| Register arrival at port registers | within 50 ps of the mean | partition 33.4, 28.4 and 26.3 ps at SS, TT and FF (p31), 35.9, 30.6 and 28.3 ps with the raised capacitance (p31kit); top 28.2, 10.4 and 23.2 ps on 275 port registers (t36), 23.8, 16.3 and 28.9 ps (t36kit) | p31, p31kit, t36, t36kit |
+| Hold | 8 ps uncertainty, every corner | partition +6.3 ps at SS, +9.8 ps at TT, +8.8 ps at FF (p31), +8.4, +12.4, +10.0 ps (p31kit); top +26.2, +16.8, +4.5 ps in func and +8.3, +4.2, +2.5 ps in shift (t36); kit update +25.9, +16.8, +2.0 ps in func and +12.6, +7.2, +1.9 ps in shift (t36kit) | p31, p31kit, t36, t36kit |
+| Clock slew | 60 ps at TT | partition 32.0 ps (p31), 34.0 ps (p31kit); top 34.2 ps (t36), 35.7 ps (t36kit) | p31, p31kit, t36, t36kit |
+| Slew and capacitance | 320 ps | both levels pass; partition worst 285.4 ps at SS (p31), 287.7 ps (p31kit); top 240.3 ps at SS (t36), 263.0 ps with the raised capacitance (t36kit) | p31, p31kit, t36, t36kit |
+| Routing, DRC, LVS | no violations | both levels routed with no violations, DRC and LVS pass at sign-off (p31, p31kit, t36, t36kit) | p31, p31kit, t36, t36kit |
+| SLVT share | at most 35% per level | partition 13.1% of 48,084 cells, none of 7,102 scan flops SLVT; top 2.9% of 24,733 cells, none of 2,086 scan flops SLVT (project's check on p31 and t36); p31kit 13.1% of 48,143 and t36kit 2.8% of 25,605 | p31, t36 |
+| Cells, all levels | about 110,000 | partition 48,084 placed standard cells after its repair stage, 38,757 after synthesis (p31); top 24,733 (t36), 25,605 after the kit update (t36kit); about 217,000 in all (limits_planned_cells) | p31, t36, t36kit |
 | Macros | 36 | 36 (32 x 64x256, 4 x 64x64) | |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains of 1,776, 1,776, 1,776 and 1,774 flops, p26) and the top's 20 chains (chains 0 to 3 of 512, 512, 512 and 550 flops, t33); the four-state check passes on the re-frozen RTL as Yosys elaborates it (44 signals, three reset orders) | p26, t33, `d791dd3` |
-| Flat timing | every mode and corner | passes on p26 and t33: setup +8.6 ps slow and +180.1 ps fast in func, hold +28.0 ps slow and +4.5 ps fast in func and in shift; on p26kit and t33kit: setup +8.4 ps slow, hold +2.9 ps fast in func and +2.5 ps fast in shift (t31: hold -14.3 ps) | p26, t33, p26kit, t33kit, `d791dd3` |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | partition chains shift (4 chains of 1,776, 1,776, 1,776 and 1,774 flops, p31) and the top's 20 chains (t36); the four-state check passes (44 signals, three reset orders) | p31, t36 |
+| Flat timing | every mode and corner | passes on p31 and t36: setup +6.9 ps slow and +116.7 ps fast in func, hold +17.7 ps slow and +3.4 ps fast in func and +2.9 ps fast in shift; on p31kit and t36kit: setup +3.7 ps slow and +169.3 ps fast in func, hold +17.9 ps slow, +0.9 ps fast in func and +0.7 ps fast in shift | p31, t36, p31kit, t36kit |
 
 Open, by class:
 
-- The new RTL (`318f020`) at the top, with its kit update and the
-  project's checks, by `make signoff` from an empty build folder; then
-  release 1.0. t35's sign-off misses hold at FF by 4.8 ps (func) and 5.2 ps
-  (shift) on `eu1_issue_thread[0]` into partition 1; the repair stage's hold
-  repair left it at -9.3 ps in its own reading (RSZ-0064) though the path
-  has room for one more delay cell. t35kit's sign-off misses setup at SS by
-  6.3 ps from EU3's synchronizer to `eu3_issue_ready[2]`, whose output net
-  now runs 110 um back from the moved register through a BUFx12f. The
-  repair stage has no scripted step yet that mends a last endpoint by
-  `insert_buffer`, and the kit stage none for that output path. The
-  repair stage's window report at each corner (FLW-0983) reads the slow and
-  fast corners only; TT is judged by sign-off alone. The top's steps were
-  run one by one (`make top-eco`, `signoff run`, `make top-kit-stage`, the
-  checks); a whole `make signoff` has not run on these commits. The partition
-  is signed off (p30, p30kit); its setup margin at SS,
-  +20.4 ps, is under the 30 ps that the plan keeps for the kit update. In
-  p30's tree stage two leaves of write-buffer entry 3 (+43.9 to +45.4 ps in
-  the estimate) found no earlier feed that helped, and the stage's feed
-  choice counts 0.3 ps per um, a figure taken from p29's corner trunk (48 ps
-  over about 70 um of a loaded net), not measured over the tree. Its
-  `registers_below` repeats the walk of `branch_registers` in
-  flow/clock_branches.tcl (listed by `duplicates`); folding them changes
-  the tree stage's script and so p30's stamps.
-- Setup at SS is +6.3 ps at the top (t35) and -6.3 ps after its kit update
-  (t35kit; t33: +8.8 and +8.6 ps), where the plan keeps 30 ps for the kit
-  update; the binding paths are EU inputs into the partitions, whose
-  derated views ask up to 272 ps of hold at the partition pins, and the
-  output path from EU3's reset synchronizer.
+- The hand-off views (`make handoff`, doc/integration.rst) are of the RTL
+  before `3b5e8d0` (runs p26, t33, p26kit and t33kit); they were not
+  written again for p31, t36, p31kit and t36kit. The top's own views keep
+  `write_timing_model`'s input check arcs without the derates, which the
+  partition's carry, and their clock insertion in doc/integration.rst is
+  t32's.
+- Setup margin at SS is under the 30 ps that the plan keeps for the kit
+  update: partition +20.4 ps (+14.5 ps after the kit update), top +6.3 ps
+  (+3.0 ps after it). The top's binding paths are EU inputs into the
+  partitions, whose derated views ask up to 272 ps of hold at the partition
+  pins: `eu1_issue_thread[0]` holds +2.0 ps at FF and +3.0 ps of setup at SS
+  after the kit update, with no delay cell left to move between them.
 - The flow's two-corner sessions count the port budgets from one register
   for both corners, about 5 ps from the mean at each, where sign-off picks
-  one a corner, so the top's hold repair on EU inputs works with up to 5 ps
-  more than sign-off needs (t35: -9.3 ps in the stage against -4.8 ps at
-  sign-off; t35kit: -4.6 ps against +0.7 ps).
-- `make handoff` ran on p26 and t33 and on p26kit and t33kit (15:08 to
-  15:41, doc/integration.rst); the top's own views keep
-  `write_timing_model`'s input check arcs without the derates, which the
-  partition's now carry, and their clock insertion in doc/integration.rst
-  is still t32's.
-- Cells: 49,099 standard cells in the routed partition and 23,422 at the
+  one a corner: the stage read hold -3.5 ps on `eu1_issue_thread[0]` in
+  t36kit where sign-off read +2.0 ps. The endpoint repair's targets (hold
+  0 ps after the rounds, -3 ps after the kit stage) are set from that gap,
+  measured on t35, t35kit and t36kit only.
+- The endpoint repair judges a repeater on the placement estimate, which
+  lay 40 ps or more from the routes on the top's long nets (t36kit's first
+  and second tries); after the kit stage it takes buffers off the way out
+  of a failing path instead. The frozen stage's setup step, which has not
+  yet acted on any run, still judges repeaters on the estimate.
+- In p30's and p31's tree stage two leaves of write-buffer entry 3 (+43.9
+  to +45.4 ps in the estimate) found no earlier feed that helped, and the
+  stage's feed choice counts 0.3 ps per um, a figure taken from p29's
+  corner trunk (48 ps over about 70 um of a loaded net), not measured over
+  the tree. Its `registers_below` repeats the walk of `branch_registers` in
+  flow/clock_branches.tcl (listed by `duplicates`); folding them changes
+  the tree stage's script and so the partition's stamps.
+- The repair stage's window report at each corner (FLW-0983) reads the slow
+  and fast corners only; TT is judged by sign-off alone.
+- Cells: 48,084 standard cells in the routed partition and 24,733 at the
   routed top, so the whole design stays far above the requirements' 110,000
   (limits_planned_cells).
 
@@ -189,6 +156,11 @@ The RTL is frozen at `318f020`. The changes since the first freeze
   the grants are unchanged. The partition missed setup on the grant path in
   the repair stage of run p27 (-6.2 to -15.2 ps at SS), and the trial
   through the tree read -26.8 ps against p27's -50.8 ps, with 38,765 cells.
+
+Both levels took the RTL of `3b5e8d0` and `318f020` by new runs from
+synthesis (the partition from p27, the top from t34), not by a patch on the
+old layout, so no ECO script or patch of the old layout stays in the tree;
+the kit update and the endpoint repair are stages of every run.
 
 The partition outline is a 233 x 172 um die with a core inset by 2.16 um
 (228.7 x 167.7 um), measured at 52.0% placed utilization (run p11) and
