@@ -53,7 +53,8 @@ The whole `make signoff` has therefore not run in one piece on `26ab212`.
   fast corner in func).
 
 CI (`.ci/run` with an empty HOME on a clean clone) passed at `4a28528`
-in 14.6 minutes; the commits after it change records and documents only.
+in 14.6 minutes and at `b302c81` (these records) in 12.7 minutes; the
+commits after it change records only.
 
 The run records are in runs/release.rst (these runs and the empty-folder
 runs before them) and runs/closure.rst (the runs before those), and every
