@@ -1258,6 +1258,28 @@ core. Routing, overflow and DRC columns stay empty until a level is routed.
      - 0
      - 25,605 placed
      - not measured
+   * - p32
+     - ``grf_partition``
+     - ``09d120b``
+     - ``make signoff`` from an empty build folder on a new machine (15 cores at 2.0 GHz), stopped at 06:07 before its end: p31's scripts and figures (round 1 setup +20.1, hold -1.1 ps, port registers -28.7 to +39.9 ps), layout 3 h 56 min; sign-off run not ended (23 checks passed, none failed); kit update p32kit: 59 cells added, setup +14.8 ps, hold +9.2 ps in its stage, its sign-off not finished
+     - +20.1 (stage)
+     - 0
+     - -1.1 (stage)
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - t37
+     - ``bergamot_grf``
+     - ``09d120b``
+     - the top's stages in p32's run from 04:18: detailed route 20 min 22 s, no violation; before the repair stage setup -143.6 ps, hold -24.3 ps; round 1 after its routes setup +11.1, hold -19.1 ps (t35's and t36's figures); stopped in round 2's detailed route
+     - +11.1 (round 1)
+     - 0
+     - -19.1 (round 1)
+     - 0
+     - 0
+     - not counted
+     - not measured
 
 The sign-off runs write their main figures to ``runs/signoff.csv``
 (``signoff run --record``). Its ``grf_partition`` and ``grf_partition_eco``
@@ -1275,4 +1297,4 @@ Records:
 * Top clock tree and routing: runs t11 to t19.
 * Issue per thread, the re-freeze: runs p11 to p13, and the first synthesis of the revision.
 * Closure of the re-frozen partition: runs p14 to p25, t21, t22, t22b and t24 to t31, and the kit updates on p22 to p25 and t31.
-* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches; then t35 and t35kit on EU3's reset synchronizer; then p31, t36 and t36kit, ``make signoff`` from an empty build folder with the endpoint repair.
+* Release runs: ``make signoff`` from an empty build folder, runs p26, p26kit, t32 and t32kit; then t33 and t33kit; then p27 and its trial on the check stage's late-read rule; then p28 and p29 on the repair stage's clock steps; then p30, p30kit and t34 on the tree's late branches; then t35 and t35kit on EU3's reset synchronizer; then p31, t36 and t36kit, ``make signoff`` from an empty build folder with the endpoint repair; then p32 and t37, ``make signoff`` at ``09d120b``, stopped before its end.

@@ -14,16 +14,29 @@ SRAMs) and the AXI4-Lite registers in a strip on the south edge.
 
 ## Status
 
-The design at this commit is signed off at both levels, frozen and after
-its kit update. The RTL is frozen at `318f020` (see RTL freeze). The runs
-are p31, t36 and t36kit: one `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
-from an empty build folder at `8125358` on a new machine, with the endpoint
-repair (`2801539` to `29c7a72`) pulled in before the top's stages that read
-it. The partition's kit update and the frozen top ran within it; the top's
-kit update was stopped within it and its endpoint repair run again at
-`26ab212` by `make top-kit-stage THREADS=8`, then signed off and checked by
-hand with the same commands (runs/release.rst, runs p31, t36 and t36kit).
-The whole `make signoff` has therefore not run in one piece on `26ab212`.
+The design at this commit is not signed off: no `make signoff` has yet run
+in one piece on its scripts, which are those of `26ab212`. The figures below
+are of runs p31, t36 and t36kit, where every sign-off run gave SIGNOFF PASS
+and every project check passed, but those runs are not one `make signoff`:
+the endpoint repair (`2801539` to `29c7a72`) was pulled into a `make
+signoff` started at `8125358` while it ran, the top's kit update was
+stopped within it and its endpoint repair run again at `26ab212` by `make
+top-kit-stage THREADS=8`, and the top's kit sign-off and both sets of the
+project's checks were run by hand with the same commands (runs/release.rst,
+runs p31, t36 and t36kit).
+
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout of
+`09d120b` with an empty build folder (run p32, runs/release.rst) was stopped
+at 06:07, 5 h 46 min after it started, before its end, because the machine was
+not available for the rest of the run. On this machine (15 cores at 2.0 GHz)
+the partition's layout alone took 3 h 56 min, against 2 h 17 min in run p26,
+so the whole target takes well over six hours here. Up to its stop the run
+repeated the figures of p31, p31kit and t36 where it reached them: the
+partition's repair stage (setup +20.1 ps, hold -1.1 ps after round 1), its
+kit update (59 cells added, setup +14.8 ps, hold +9.2 ps), and the top's
+first repair round (setup +11.1 ps, hold -19.1 ps). The partition's sign-off run had passed 23 of its checks, none failed, and had not ended.
+
+Runs p31, t36 and t36kit, which the table below reports:
 
 - Partition p31: SIGNOFF PASS on `signoff/grf_partition.toml`, 27 passed:
   setup +20.4 ps at SS, hold +6.3 ps at SS and +8.8 ps at FF, the port
@@ -52,9 +65,9 @@ The whole `make signoff` has therefore not run in one piece on `26ab212`.
   in every mode and corner (hold +3.4 ps on t36 and +0.9 ps on t36kit at the
   fast corner in func).
 
-CI (`.ci/run` with an empty HOME on a clean clone) passed at `4a28528`
-in 14.6 minutes and at `b302c81` (these records) in 12.7 minutes; the
-commits after it change records only.
+CI (`.ci/run` with an empty HOME on a clean clone) passed at `b302c81` in
+12.7 minutes and at `09d120b` in 29.5 minutes, beside run p32's layout and
+sign-off runs; the commits after it change records and documents only.
 
 The run records are in runs/release.rst (these runs and the empty-folder
 runs before them) and runs/closure.rst (the runs before those), and every
@@ -86,6 +99,9 @@ run is in the table of runs/index.rst. Each row still open stands in
 
 Open, by class:
 
+- Sign-off in one piece: no `make signoff` has run in one piece on the
+  scripts of this commit (Status); run p32 was stopped after 5 h 46 min with
+  the top in its second repair round.
 - The hand-off views (`make handoff`, doc/integration.rst) are of the RTL
   before `3b5e8d0` (runs p26, t33, p26kit and t33kit); they were not
   written again for p31, t36, p31kit and t36kit. The top's own views keep
@@ -179,7 +195,7 @@ Verilator 5, Icarus Verilog 13 and, for `make model` only, rumur (Debian package
 | Command | Does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement (without its setup repair) with its floorplan check, the top's floorplan on the placed partition's views with its floorplan check, and the early constraint checks at both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the frozen design (each level through its repair stage) and its kit update, each level's whole `signoff run` and the project's own checks on both designs, side by side where the steps allow; a status file per step in `build/signoff_status/`, and the target fails at the end if any step missed. It took 4 h 31 min at `THREADS=12` |
+| `make signoff` | Both levels from a clean checkout to GDS, the frozen design (each level through its repair stage) and its kit update, each level's whole `signoff run` and the project's own checks on both designs, side by side where the steps allow; a status file per step in `build/signoff_status/`, and the target fails at the end if any step missed. It took 4 h 31 min at `THREADS=12` at `d791dd3` (runs p26 and t32); on a machine of 15 cores at 2.0 GHz the partition's layout alone took 3 h 56 min (run p32) |
 | `make bench` | The twelve bench runs in Verilator, outside sign-off |
 | `make throughput-model` | The reference model's figure for the sustained workload |
 | `make model`, `make model-faults` | The Murphi message and pipeline models, and their seeded faults |
